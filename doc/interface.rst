@@ -63,7 +63,7 @@ Tile ports
 ----------
 
 ``nlpt_tile`` is instantiated 16 times without parameter overrides; instance
-``u_tile[l]`` serves lane l. Times are edges of the group that the tile holds
+``g_lane[l].u_tile`` serves lane l. Times are edges of the group that the tile holds
 at T0 = s+36.
 
 ======================  =====  ===========================================

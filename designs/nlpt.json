@@ -1,0 +1,43 @@
+{
+  "top": "nlpt",
+  "files": [
+    "rtl/nlpt_pkg.sv",
+    "rtl/nlpt_sincos_pkg.sv",
+    "rtl/nlpt_clock_gate.sv",
+    "rtl/nlpt_sync.sv",
+    "rtl/nlpt_reset_sync.sv",
+    "rtl/nlpt_sram_2p_64x64.sv",
+    "rtl/nlpt_power.sv",
+    "rtl/nlpt_window.sv",
+    "rtl/nlpt_sincos.sv",
+    "rtl/nlpt_rotate.sv",
+    "rtl/nlpt_slicer.sv",
+    "rtl/nlpt_gradient.sv",
+    "rtl/nlpt_tile.sv",
+    "rtl/nlpt_input_stage.sv",
+    "rtl/nlpt_block_power.sv",
+    "rtl/nlpt_power_history.sv",
+    "rtl/nlpt_delay_line.sv",
+    "rtl/nlpt_power_exchange.sv",
+    "rtl/nlpt_lms.sv",
+    "rtl/nlpt_apb_regs.sv",
+    "rtl/nlpt_config_sync.sv",
+    "rtl/nlpt_output_stage.sv",
+    "rtl/nlpt.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952},
+    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/nlpt_model.sv",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,111 @@
+thornback-nlpt design review
+============================
+
+The plan was reviewed before design work, in three independent passes given
+only the requirements and the plan: ordinary operation; limits, errors and
+mode changes; and the budgets. Each finding below has a failing case worked
+through the plan as it stood, the change made to the plan, and the test or
+run that must show the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Ring sums kept as running sums over an unreset history: from an
+       all-ones start the sum keeps an offset of 1,038 for ever, a reset of
+       either part leaves a permanent offset, and the far-behind sum loses
+       the group that has already left the 61 entries.
+     - high
+     - The history is cleared by reset, an invalid group enters as zero, and
+       each ring sum is a direct sum of 15 entries.
+     - Bench workload and reset runs, which compare every output with the
+       model; gate-level runs from random and all-ones starts; the
+       four-state reset simulation.
+   * - R2
+     - With one chain register per tile the chain-end value mixes groups
+       g to g+15, so a one-cycle valid gap, or pipeline and SRAM contents
+       from before a reset, reach the 24-bit accumulators.
+     - high
+     - Each tile carries its group's valid to the gradient stage and adds
+       zero for an invalid group; tile 0's chain input is zero; the chain
+       registers and the accumulators are cleared by reset.
+     - Bench run with valid gaps of 1 to 20 cycles while adapting; reset
+       runs in mid-traffic; gate-level runs from random starts.
+   * - R3
+     - With the request toggle reset by ``presetn`` and the acknowledge by
+       ``rst_n``, ``rst_n`` alone after an odd number of writes replays the
+       last write, ``presetn`` alone invents a write, and a read during
+       ``rst_n`` completes with stale data.
+     - high
+     - Either reset clears both halves of the handshake, each synchronized
+       into the other domain; accesses that need the compute domain during
+       its reset end with ``apb_pslverr``; after either reset the APB side
+       transfers CONTROL again.
+     - Bench runs of each reset alone after one and after two writes, a
+       read during ``rst_n``, resets in each cycle of a transfer, at the
+       minimum length.
+   * - R4
+     - Four abutted instances put the stack's ends 3.24 mm apart; one chip
+       register between ``south_pwr_out`` and ``north_pwr_in`` leaves about
+       660 ps, enough for 1.8 to 2.3 mm of wire.
+     - high
+     - The chip forms both ends' neighbor powers from its own input bus,
+       about 40 cycles ahead (integration notes, Ring closure).
+     - Integration notes state the power function and the arrival edge
+       T0+4; every bench run drives the neighbor inputs that way.
+   * - R5
+     - Four long products, nine short products and the rounding in one
+       stage need about 1,120 ps at SS against 922 ps.
+     - high
+     - The top forms the long-window term once per group in spare cycles
+       38 and 39; the tile keeps its products in carry-save form and adds
+       and rounds in a stage of its own. The loop becomes 29 of 36 cycles.
+     - Placed slow-corner timing of the tile within 5% of the period; the
+       ``tap_loop_cycles`` figure of the workload run.
+   * - R6
+     - A tree that meets only 450 to 590 ps and 100 ps of skew can leave
+       north port registers 84 ps from the mean, against signoff's 5% of
+       the period (47.6 ps).
+     - medium
+     - Design target of 30 ps from the port-register mean at SS and FF.
+     - The project's latency script, per register and corner, and
+       signoff's clocks check at the top.
+   * - R7
+     - A ``pclk`` tree serving only the southwest corner reaches the APB
+       port registers at about 100 ps, outside 450 to 590 ps.
+     - medium
+     - ``pclk`` is delayed into the window.
+     - The latency script, APB port registers included.
+   * - R8
+     - Tile 0's clock pin is about 960 um of wire from the clock pin; with
+       150 to 200 ps inside the tile its flops land 100 to 160 ps after
+       the row's top port registers, needing thousands of hold buffers.
+     - medium
+     - Spine over the column's center line with a tap in each channel, tile
+       clock pin mid-width on the north edge, tile insertion about 130 ps,
+       the remainder as hold margin in the tile's constraints.
+     - Flat timing across the levels; the latency script over tile flops.
+   * - R9
+     - At an estimated 1.1 to 1.5 W/mm2, point sources at the bumps drop
+       1.9 to 2.6% in the top against a share of 1.5%, while a tile needs
+       about 0.2%.
+     - medium
+     - Shares of 0.5% in the tile and 2.0% in the top, a stated bump map,
+       each bump given as source points across its pad.
+     - signoff's ir check at both levels.
+   * - R10
+     - ``pclk`` drifts 240 ps against ``clk`` each cycle, so a configuration
+       write or readback lands one clk edge earlier or later from one access
+       to the next, and a bench that checks every bit cannot know which.
+     - medium
+     - The interface defines the apply and capture edge exactly for
+       zero-delay simulation and as a one-cycle window in silicon; the
+       model follows it.
+     - Bench runs that change freeze, step and leak in mid-traffic and
+       read taps while they adapt, compared bit for bit.
