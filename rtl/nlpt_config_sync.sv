@@ -1,0 +1,65 @@
+module nlpt_config_sync
+  import nlpt_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           compute_reset,
+  input  logic                           apb_reset,
+  input  logic                           req,
+  input  logic [9:0]                     control,
+  input  logic [3:0]                     index,
+  input  logic [TAPS-1:0][ACC_WIDTH-1:0] accumulators,
+  output logic                           req_seen,
+  output logic [ACC_WIDTH-1:0]           hold,
+  output logic                           freeze,
+  output logic [3:0]                     step,
+  output logic [4:0]                     leak
+);
+
+  logic handshake_reset;
+  logic req_sync;
+  logic apply;
+
+  assign handshake_reset = compute_reset | apb_reset;
+
+  nlpt_sync u_req_sync (
+    .clk   (clk),
+    .reset (handshake_reset),
+    .d     (req),
+    .q     (req_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (handshake_reset) begin
+      req_seen <= 1'b0;
+    end else begin
+      req_seen <= req_sync;
+    end
+  end
+
+  // control and index are held stable while the request is open
+  assign apply = !handshake_reset && req_sync != req_seen;
+
+  always_ff @(posedge clk) begin
+    if (compute_reset) begin
+      freeze <= 1'b0;
+      step <= 4'd8;
+      leak <= 5'd0;
+    end else if (apply) begin
+      freeze <= control[0];
+      step <= control[4:1];
+      leak <= control[9:5];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply) begin
+      hold <= '0;
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (index == 4'(tap)) begin
+          hold <= accumulators[tap];
+        end
+      end
+    end
+  end
+
+endmodule
