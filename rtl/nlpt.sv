@@ -64,8 +64,8 @@ module nlpt
   logic [LANES-1:0]                       tile_scan_out;
   logic [TAPS-1:0][ACC_WIDTH-1:0]         accumulators;
   logic                                   freeze;
-  logic [3:0]                             step;
-  logic [4:0]                             leak;
+  logic [TAPS-1:0][3:0]                   step;
+  logic [TAPS-1:0][4:0]                   leak;
   logic                                   req;
   logic                                   req_seen;
   logic [9:0]                             control;

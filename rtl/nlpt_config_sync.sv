@@ -11,8 +11,8 @@ module nlpt_config_sync
   output logic                           req_seen,
   output logic [ACC_WIDTH-1:0]           hold,
   output logic                           freeze,
-  output logic [3:0]                     step,
-  output logic [4:0]                     leak
+  output logic [TAPS-1:0][3:0]           step,
+  output logic [TAPS-1:0][4:0]           leak
 );
 
   logic handshake_reset;
@@ -39,15 +39,17 @@ module nlpt_config_sync
   // control and index are held stable while the request is open
   assign apply = !handshake_reset && req_sync != req_seen;
 
+  // Step and leak are held once per tap. Each selects a shifter in its tap's
+  // update, and a single copy would fan out to every tap on that path.
   always_ff @(posedge clk) begin
     if (compute_reset) begin
       freeze <= 1'b0;
-      step <= 4'd8;
-      leak <= 5'd0;
+      step <= {TAPS{4'd8}};
+      leak <= '0;
     end else if (apply) begin
       freeze <= control[0];
-      step <= control[4:1];
-      leak <= control[9:5];
+      step <= {TAPS{control[4:1]}};
+      leak <= {TAPS{control[9:5]}};
     end
   end
 

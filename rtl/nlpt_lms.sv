@@ -6,8 +6,8 @@ module nlpt_lms
   input  logic                                  scan_en,
   input  logic [CHAIN_WIDTH-1:0]                chain_end,
   input  logic                                  freeze,
-  input  logic [3:0]                            step,
-  input  logic [4:0]                            leak,
+  input  logic [TAPS-1:0][3:0]                  step,
+  input  logic [TAPS-1:0][4:0]                  leak,
   input  logic [3:0][RING_WIDTH-1:0]            ring_sums,
   output logic [TAPS-1:0][ACC_WIDTH-1:0]        accumulators,
   output logic [TAP_WIDTH*SHORT_TAPS-1:0]       taps,
@@ -43,13 +43,15 @@ module nlpt_lms
 
   // tap update
   function automatic logic [ACC_WIDTH-1:0] updated(logic signed [ACC_WIDTH-1:0] accumulator,
-                                                   logic signed [CHAIN_FIELD_WIDTH-1:0] chain_field);
+                                                   logic signed [CHAIN_FIELD_WIDTH-1:0] chain_field,
+                                                   logic [3:0] step_shift,
+                                                   logic [4:0] leak_shift);
     logic signed [ACC_WIDTH-1:0] gradient;
     logic signed [ACC_WIDTH-1:0] decay;
     logic signed [ACC_WIDTH+1:0] sum;
-    gradient = ACC_WIDTH'(chain_field) >>> step;
-    decay = accumulator >>> leak;
-    if (leak == 5'd0) begin
+    gradient = ACC_WIDTH'(chain_field) >>> step_shift;
+    decay = accumulator >>> leak_shift;
+    if (leak_shift == 5'd0) begin
       decay = '0;
     end
     sum = (ACC_WIDTH+2)'(accumulator) + (ACC_WIDTH+2)'(gradient) - (ACC_WIDTH+2)'(decay);
@@ -64,7 +66,7 @@ module nlpt_lms
 
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
-      accumulator_next[tap] = updated(accumulators[tap], chain_register[CHAIN_FIELD_WIDTH*tap +: CHAIN_FIELD_WIDTH]);
+      accumulator_next[tap] = updated(accumulators[tap], chain_register[CHAIN_FIELD_WIDTH*tap +: CHAIN_FIELD_WIDTH], step[tap], leak[tap]);
     end
   end
 
