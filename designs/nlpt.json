@@ -32,7 +32,25 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "nlpt_tb",
+    "files": [
+      "model/nlpt_model.sv",
+      "tb/nlpt_tb.sv"
+    ],
+    "timescale": "1ps/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=apb",
+      "+test=gaps +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=full_scale +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=rst_n",
+      "+test=presetn",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=sweep_rst_n",
+      "+test=sweep_presetn"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/nlpt_model.sv",
   "macros": ["fakeregfile_64x64"],

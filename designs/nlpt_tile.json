@@ -1,0 +1,61 @@
+{
+  "top": "nlpt_tile",
+  "files": [
+    "rtl/nlpt_pkg.sv",
+    "rtl/nlpt_sincos_pkg.sv",
+    "rtl/nlpt_clock_gate.sv",
+    "rtl/nlpt_power.sv",
+    "rtl/nlpt_window.sv",
+    "rtl/nlpt_sincos.sv",
+    "rtl/nlpt_rotate.sv",
+    "rtl/nlpt_slicer.sv",
+    "rtl/nlpt_gradient.sv",
+    "rtl/nlpt_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.952, "target_ns": 0.952}
+  ],
+  "reset": {"port": "tile_reset", "active": "high", "sync": true},
+  "bench": {
+    "top": "nlpt_tb",
+    "files": [
+      "rtl/nlpt_sync.sv",
+      "rtl/nlpt_reset_sync.sv",
+      "rtl/nlpt_sram_2p_64x64.sv",
+      "rtl/nlpt_input_stage.sv",
+      "rtl/nlpt_block_power.sv",
+      "rtl/nlpt_power_history.sv",
+      "rtl/nlpt_delay_line.sv",
+      "rtl/nlpt_power_exchange.sv",
+      "rtl/nlpt_lms.sv",
+      "rtl/nlpt_apb_regs.sv",
+      "rtl/nlpt_config_sync.sv",
+      "rtl/nlpt_output_stage.sv",
+      "rtl/nlpt.sv",
+      "model/fakeregfile_64x64.sv",
+      "model/nlpt_model.sv",
+      "tb/nlpt_tb.sv"
+    ],
+    "timescale": "1ps/1ps",
+    "instance": "dut.g_lane[0].u_tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=apb",
+      "+test=gaps +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=full_scale +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=rst_n",
+      "+test=presetn",
+      "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=sweep_rst_n",
+      "+test=sweep_presetn"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/nlpt_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": null,
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
