@@ -1,0 +1,147 @@
+# procs that every layout stage of either level uses
+
+source flow/common/platform.tcl
+
+set build_dir $::env(BUILD_DIR)
+file mkdir $build_dir/reports
+
+proc read_views {flavours dont_use} {
+  read_lef $::tech_lef
+  foreach lef [cell_lefs $flavours] { read_lef $lef }
+  foreach lib [cell_libs SS $flavours] { read_liberty $lib }
+  set_dont_use $dont_use
+}
+
+# A warning while the constraints are read (a name that matches nothing, an
+# option that is dropped) stops the stage, since timing would else go on
+# without that constraint.
+proc read_constraints {sdc} {
+  tee -variable log [list read_sdc $sdc]
+  if {[regexp -nocase -line {^\[?(warning|error)} $log]} {
+    error "$sdc was not read cleanly, see the messages above"
+  }
+  source $::rc_file
+}
+
+# The scan enable is held by case analysis in each mode's constraints. The
+# layout times it as a plain input instead, so that its buffer tree and the
+# scan paths are built and repaired together with the functional ones.
+proc free_scan_enable {port} {
+  unset_case_analysis [get_ports $port]
+}
+
+# Every warning of check_setup stops the stage. Unconstrained endpoints that
+# match a pattern of open_pins (scan inputs before the stitch) pass.
+proc check_constraints {{open_pins {}}} {
+  tee -variable log {check_setup -verbose}
+  set faults {}
+  set listing 0
+  foreach line [split $log \n] {
+    if {[regexp {^\s*$} $line]} continue
+    if {[regexp {^\s} $line]} {
+      if {!$listing || ![matches_any [string trim $line] $open_pins]} {
+        lappend faults $line
+      }
+    } else {
+      set listing [regexp {unconstrained endpoint} $line]
+      if {!$listing} {
+        lappend faults $line
+      }
+    }
+  }
+  if {[llength $faults]} {
+    error "the constraints leave gaps: [join [lrange $faults 0 9] {; }]"
+  }
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# every supply pin of every instance on a supply net of its kind
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins are not connected, such as [lrange $open 0 4]"
+  }
+}
+
+# macros placed, inside the core, on the manufacturing grid and clear of
+# each other
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set faults {}
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED FIXED COVER}} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach {other ox0 oy0 ox1 oy1} $boxes {
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        lappend faults "$name overlaps $other"
+      }
+    }
+    lappend boxes $name $x0 $y0 $x1 $y1
+  }
+  if {[llength $faults]} {
+    error "illegal macros: [join $faults {; }]"
+  }
+}
+
+proc check_legal {} {
+  tee -variable log {check_placement -verbose}
+  if {[regexp -nocase {error|violation|fail} $log]} {
+    error "the placement is not legal, see the messages above"
+  }
+  check_macros
+}
+
+proc report_stage {name} {
+  set file $::build_dir/reports/$name.txt
+  file delete $file
+  foreach command {
+    report_design_area
+    {report_worst_slack -max}
+    report_tns
+    {report_worst_slack -min}
+    {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}}
+  } {
+    tee -append -file $file $command
+  }
+}
+
+proc save_stage {name {def 0}} {
+  write_db $::build_dir/$name.odb
+  if {$def} {
+    write_def $::build_dir/$name.def
+  }
+}

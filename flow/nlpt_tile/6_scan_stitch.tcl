@@ -1,0 +1,16 @@
+source flow/common/stage.tcl
+source flow/common/scan.tcl
+source flow/nlpt_tile/settings.tcl
+
+read_views $flavours $dont_use
+read_db $build_dir/5_global_place.odb
+read_constraints $func_sdc
+free_scan_enable $scan_enable
+
+puts "scan chain: [scan_stitch $scan_input $scan_output] flops"
+
+estimate_parasitics -placement
+check_scan_chain $scan_input $scan_output
+check_constraints
+report_stage 6_scan_stitch
+save_stage 6_scan_stitch
