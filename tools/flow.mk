@@ -8,11 +8,14 @@ layout_version := $(shell $(LAYPNR) --version 2>&1)
 
 # $(call synthesize,DESIGN,FOLDER,RTL_FILES): netlist.v, stages/ and reports
 # in FOLDER, log in FOLDER.log
+# gatesyn only warns of a constraint that it can't apply (SDC-002), so such a
+# warning fails the step here.
 define synthesize
 @mkdir -p $(2)
 @start=$$(date +%s); \
 RTL_FILES='$(3)' $(GATESYN) tools/synth.tcl $(1) $(2) > $(2).log 2>&1 \
   || { tail -n 20 $(2).log; exit 1; }; \
+if grep '\[SDC-' $(2).log; then rm -f $(2)/netlist.v; exit 1; fi; \
 echo "synthesis of $(1): $$(( $$(date +%s) - start )) s" | tee $(2).time
 endef
 
