@@ -22,15 +22,36 @@ constraint_helpers := /opt/signoff/sdc.tcl
 
 include $(sort $(wildcard tools/*.mk))
 
+# $(call stage,LEVEL,SCRIPT,INPUT,OUTPUTS): a layout stage of flow/LEVEL,
+# rerun when its script, its input or the level's settings and procs change
+define stage
+build/$(1)/$(2).stamp: flow/$(1)/$(2).tcl $(3) $$($(1)_settings) $$($(1)_procs) FORCE
+	$$(call stamp,$$^,$$(layout_version))
+
+$(4) &: build/$(1)/$(2).stamp
+	$$(call layout,flow/$(1)/$(2).tcl,build/$(1),$(2))
+endef
+
+# $(call picture,LEVEL,DEF): DEF drawn to the same name with .png
+define picture
+build/$(1)/picture.stamp: $(2) flow/common/picture.tcl flow/common/platform.tcl FORCE
+	$$(call stamp,$$^,)
+
+$(2:.def=.png): build/$(1)/picture.stamp
+	@QT_QPA_PLATFORM=offscreen DESIGN=$(1) DEF=$(2) IMAGE=$$@ \
+	  openroad -no_splash -exit flow/common/picture.tcl > build/$(1)/logs/picture.log 2>&1 \
+	  || { tail -n 20 build/$(1)/logs/picture.log; exit 1; }
+endef
+
 # nlpt_tile
 
 tile := build/nlpt_tile
-tile_rtl := rtl/nlpt_pkg.sv rtl/nlpt_sincos_pkg.sv rtl/nlpt_clock_gate.sv \
+nlpt_tile_rtl := rtl/nlpt_pkg.sv rtl/nlpt_sincos_pkg.sv rtl/nlpt_clock_gate.sv \
   rtl/nlpt_power.sv rtl/nlpt_window.sv rtl/nlpt_sincos.sv rtl/nlpt_rotate.sv \
   rtl/nlpt_slicer.sv rtl/nlpt_gradient.sv rtl/nlpt_tile.sv
-tile_settings := flow/common/platform.tcl flow/nlpt_tile/settings.tcl \
+nlpt_tile_settings := flow/common/platform.tcl flow/nlpt_tile/settings.tcl \
   constraints/nlpt_tile_func.sdc $(constraint_helpers)
-tile_procs := flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl
+nlpt_tile_procs := flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl
 
 .PHONY: nlpt_tile nlpt_tile-synth nlpt_tile-floorplan nlpt_tile-scan_swap \
   nlpt_tile-power nlpt_tile-global_place nlpt_tile-scan_stitch \
@@ -47,34 +68,19 @@ nlpt_tile-scan_stitch: $(tile)/6_scan_stitch.odb
 nlpt_tile-detail_place: $(tile)/placed.def
 nlpt_tile-picture: $(tile)/placed.png
 
-$(tile)/1_synth.stamp: $(tile_rtl) tools/synth.tcl $(tile_settings) FORCE
+$(tile)/1_synth.stamp: $(nlpt_tile_rtl) tools/synth.tcl $(nlpt_tile_settings) FORCE
 	$(call stamp,$^,$(synth_version))
 
 $(tile)/1_synth/netlist.v: $(tile)/1_synth.stamp
-	$(call synthesize,nlpt_tile,$(tile)/1_synth,$(tile_rtl))
+	$(call synthesize,nlpt_tile,$(tile)/1_synth,$(nlpt_tile_rtl))
 
-# $(call tile_stage,SCRIPT,INPUT,OUTPUTS)
-define tile_stage
-$(tile)/$(1).stamp: flow/nlpt_tile/$(1).tcl $(2) $(tile_settings) $(tile_procs) FORCE
-	$$(call stamp,$$^,$$(layout_version))
-
-$(3) &: $(tile)/$(1).stamp
-	$$(call layout,flow/nlpt_tile/$(1).tcl,$(tile),$(1))
-endef
-
-$(eval $(call tile_stage,2_floorplan,$(tile)/1_synth/netlist.v,$(tile)/2_floorplan.odb))
-$(eval $(call tile_stage,3_scan_swap,$(tile)/2_floorplan.odb,$(tile)/3_scan_swap.odb))
-$(eval $(call tile_stage,4_power,$(tile)/3_scan_swap.odb,$(tile)/4_power.odb))
-$(eval $(call tile_stage,5_global_place,$(tile)/4_power.odb,$(tile)/5_global_place.odb))
-$(eval $(call tile_stage,6_scan_stitch,$(tile)/5_global_place.odb,$(tile)/6_scan_stitch.odb))
-$(eval $(call tile_stage,7_detail_place,$(tile)/6_scan_stitch.odb,$(tile)/placed.odb $(tile)/placed.def))
-
-$(tile)/picture.stamp: $(tile)/placed.def flow/common/picture.tcl flow/common/platform.tcl FORCE
-	$(call stamp,$^,)
-
-$(tile)/placed.png: $(tile)/picture.stamp
-	@QT_QPA_PLATFORM=offscreen DESIGN=nlpt_tile DEF=$(tile)/placed.def IMAGE=$@ \
-	  openroad -no_splash -exit flow/common/picture.tcl > $(tile)/logs/picture.log 2>&1
+$(eval $(call stage,nlpt_tile,2_floorplan,$(tile)/1_synth/netlist.v,$(tile)/2_floorplan.odb))
+$(eval $(call stage,nlpt_tile,3_scan_swap,$(tile)/2_floorplan.odb,$(tile)/3_scan_swap.odb))
+$(eval $(call stage,nlpt_tile,4_power,$(tile)/3_scan_swap.odb,$(tile)/4_power.odb))
+$(eval $(call stage,nlpt_tile,5_global_place,$(tile)/4_power.odb,$(tile)/5_global_place.odb))
+$(eval $(call stage,nlpt_tile,6_scan_stitch,$(tile)/5_global_place.odb,$(tile)/6_scan_stitch.odb))
+$(eval $(call stage,nlpt_tile,7_detail_place,$(tile)/6_scan_stitch.odb,$(tile)/placed.odb $(tile)/placed.def))
+$(eval $(call picture,nlpt_tile,$(tile)/placed.def))
 
 nlpt_tile-early: $(tile)/placed.def
 	signoff run signoff/nlpt_tile.toml --early $(tile)/placed.def
