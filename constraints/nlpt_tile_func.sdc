@@ -42,20 +42,27 @@ set outside [at_mean_arrival clk]
 # 200 + 10 + 30 = 240 ps (input delay 250 ps), which leaves 672 ps for the
 # field adders. Tile 15's chain_out goes to the chain-end register beside
 # the south block, well within the same 722 ps.
+#
+# For hold, every pin takes -30 ps. A top register or a neighbouring tile's
+# register may be clocked up to 30 ps before the tile's mean, so its data can
+# change a pin 30 ps before the tile's edge, and a receiving top register may
+# be clocked 30 ps after it, so the tile's outputs must hold that long. The
+# launching register's clock-to-output is left as margin. The channels have no
+# room for hold buffers, so the tile keeps this margin itself.
 
 # from top registers and the SRAM read port; the scan ports are idle in
 # function and take the same budgets as their neighbours
 set inputs [get_ports {tile_reset scan_en scan_in sym_in[*] valid_in pwr_north[*] pwr_south[*] taps[*] long_term[*] ring_sums[*]}]
 set_input_delay {*}$outside -max 350 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min -30 $inputs
 
 # to top registers
 set outputs [get_ports {pwr_out[*] sym_out[*] valid_out scan_out}]
 set_output_delay {*}$outside -max 400 $outputs
-set_output_delay {*}$outside -min 0 $outputs
+set_output_delay {*}$outside -min -30 $outputs
 
 # gradient chain between neighbouring tiles
 set_input_delay {*}$outside -max 250 [get_ports {chain_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {chain_in[*]}]
+set_input_delay {*}$outside -min -30 [get_ports {chain_in[*]}]
 set_output_delay {*}$outside -max 722 [get_ports {chain_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {chain_out[*]}]
+set_output_delay {*}$outside -min -30 [get_ports {chain_out[*]}]
