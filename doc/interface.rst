@@ -10,7 +10,7 @@ and the pipeline are in *thornback-nlpt specification*.
 Top ports
 ---------
 
-N is ``SHORT_HALF_LENGTH`` (8), S the number of scan chains (9).
+N is ``SHORT_HALF_LENGTH`` (9), S the number of scan chains (9).
 
 =====================  =====  =========  ====================================
 port                   dir    clock      function

@@ -1,12 +1,14 @@
-module nlpt_model (
+module nlpt_model #(
+  parameter int N = 9
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         pclk,
   input  logic         presetn,
   input  logic [511:0] sym_in_data,
   input  logic         sym_in_valid,
-  input  logic [79:0]  north_pwr_in,
-  input  logic [79:0]  south_pwr_in,
+  input  logic [10 * N - 1:0] north_pwr_in,
+  input  logic [10 * N - 1:0] south_pwr_in,
   input  logic         apb_psel,
   input  logic         apb_penable,
   input  logic         apb_pwrite,
@@ -14,8 +16,8 @@ module nlpt_model (
   input  logic [31:0]  apb_pwdata,
   output logic [511:0] sym_out_data,
   output logic         sym_out_valid,
-  output logic [79:0]  north_pwr_out,
-  output logic [79:0]  south_pwr_out,
+  output logic [10 * N - 1:0] north_pwr_out,
+  output logic [10 * N - 1:0] south_pwr_out,
   output logic [31:0]  apb_prdata,
   output logic         apb_pready,
   output logic         apb_pslverr,
@@ -23,7 +25,6 @@ module nlpt_model (
   output logic         apb_known
 );
 
-  localparam int N = 8;
   localparam int LANES = 16;
   localparam int TAPS = N + 5;
   localparam int DEPTH = 128;

@@ -1,7 +1,7 @@
 package nlpt_pkg;
 
   // short-window half-length
-  localparam int SHORT_HALF_LENGTH = 8;
+  localparam int SHORT_HALF_LENGTH = 9;
 
   // lanes and widths
   localparam int LANES = 16;
