@@ -1,0 +1,21 @@
+source flow/common/stage.tcl
+source flow/nlpt/settings.tcl
+source flow/nlpt/column.tcl
+
+read_views $flavours $dont_use
+read_macros
+read_db $build_dir/4_power.odb
+read_constraints $func_sdc
+free_top_scan_enable $scan_enable
+
+global_placement -timing_driven -density $place_density
+
+# the registers placed by lane may move again, in legalization and repair
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+
+estimate_parasitics -placement
+check_top_constraints {*/SI}
+report_stage 5_global_place
+save_stage 5_global_place

@@ -1,0 +1,77 @@
+# nlpt, by stage
+
+set design nlpt
+set func_sdc constraints/nlpt_func.sdc
+set shift_sdc constraints/nlpt_shift.sdc
+
+# cells, as in the tile
+set flavours {LVT RVT}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
+
+# macros: the tile's placed abstract and the kit's register file
+set tile_views $::env(TILE_VIEWS)
+set macro_lefs [list $platform_dir/lef/fakeregfile_64x64.lef $tile_views/nlpt_tile.lef]
+proc macro_libs {corner} {
+  list $::tile_views/nlpt_tile_$corner.lib $::platform_dir/lib/NLDM/fakeregfile_64x64.lib
+}
+
+# floorplan, in um: strips round the tile column and channels between tiles
+set west_strip 25.0
+set east_strip 8.0
+set north_strip 6.0
+set south_block 50.0
+set channel 5.4
+set core_margin 0.540
+set sram_gap 2.0
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set signal_layers M2-M7
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_depth 0.384
+# north_pwr_in[i] lies this far east of north_pwr_out[i], and so on the south edge
+set pair_offset 0.480
+
+# scan
+set scan_enable scan_en
+set scan_chains 9
+
+# power grid: bumps of 16 um on a 50 um pitch, columns from 22.5 um and rows
+# from 25 um, VDD and VSS alternating along both
+set bump_pitch 50.0
+set bump_column 22.5
+set bump_row 25.0
+set bump_point_pitch 6.0
+set rail_width 0.018
+set mesh_width 1.6
+set m5_strap {-width 0.120 -spacing 2.580 -pitch 5.400 -offset 0.300}
+set sram_m5_strap {-width 0.120 -spacing 0.960 -pitch 2.160 -offset 1.200}
+set tile_grid_halo 0.3
+set sram_grid_halo 0.5
+
+# placement
+set place_density 0.55
+
+# Registers placed by lane: the first pattern that a register's name matches
+# gives its box, with the lane taken from the bit index where the box has one.
+#   west LANE    west strip beside tile LANE, between the pins and the register files
+#   east LANE    east strip beside tile LANE
+#   below LANE   west quarter of the channel south of tile LANE, at its power pins
+#   above LANE   middle of the channel north of tile LANE, at its clock and reset pins
+#   centre       channel between tiles 7 and 8, at the tap, L and ring sum pins
+#   north        north strip
+#   south        south block, for the south port registers
+set lane_rules {
+  {^u_input_stage\.symbols\[(\d+)\]}          west   {$bit / 32}
+  {^u_input_stage\.coarse_power\[(\d+)\]}     west   {$bit / 8}
+  {^u_block_power\.pair\[(\d+)\]}             west   {2 * ($bit / 9)}
+  {^u_output_stage\.sym_out_data\[(\d+)\]}    east   {$bit / 32}
+  {^u_power_exchange\.first_stage\[(\d+)\]}   below  {$bit / 10}
+  {^u_power_exchange\.aligned\[(\d+)\]}       below  {$bit / 10}
+  {^tile_reset\[(\d+)\]}                      above  {$bit}
+  {^u_power_exchange\.north_}                 north  {}
+  {^u_lms\.taps_center\[}                     centre {}
+  {^u_lms\.long_term\[}                       centre {}
+  {^u_lms\.ring_delay\[(6[4-9]\d|70[0-3])\]}   centre {}
+  {^u_power_exchange\.south_}                 south  {}
+}
