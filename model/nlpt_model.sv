@@ -1,5 +1,5 @@
 module nlpt_model #(
-  parameter int N = 9
+  localparam int N = 9
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -231,7 +231,8 @@ module nlpt_model #(
     for (int k = 0; k < TAPS; k++) end_next[k] = compute_reset ? 0 : chain[LANES - 1][k];
 
     // configuration transfer, clk half
-    copy = req_sync != req_seen;
+    // an edge that clears the handshake applies no transfer
+    copy = !handshake_reset && req_sync != req_seen;
     if (copy) hold = acc[index];
     if (compute_reset) begin
       freeze = 0;
