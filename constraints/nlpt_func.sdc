@@ -50,14 +50,21 @@ set_input_delay {*}$pclk_outside -min 0 $apb_inputs
 set_output_delay {*}$pclk_outside -max 2500 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0 $apb_outputs
 
-# scan, idle in function: chains 0 to 7 on clk and 8 on pclk
+# Scan, idle in function: chains 0 to 7 on clk and 8 on pclk, and the
+# enable, which the layout times as a plain input. The clk chains' ends run
+# the length of the column to the southwest corner, so their ports take a
+# fifth of the period and leave the rest to that wire.
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$clk_outside -max 190 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 190 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+set_input_delay {*}$pclk_outside -max 2500 [get_ports {scan_in[8]}]
+set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$pclk_outside -max 2500 [get_ports {scan_out[8]}]
+set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$clk_outside 0 [get_ports scan_en]
-set_input_delay {*}$clk_outside 0 $clk_scan_inputs
-set_output_delay {*}$clk_outside 0 $clk_scan_outputs
-set_input_delay {*}$pclk_outside 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$pclk_outside 0 [get_ports {scan_out[8]}]
 
 # rst_n and presetn are asynchronous and each reaches only the first stages
 # of two-flop synchronizers. Their delays only make those inputs count as
