@@ -174,6 +174,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $scan_input connect $net
   }
   lassign [centre $scan_input] x y
+
+  # The element nearest the output port, which sits beside the input port,
+  # is kept for the end, so that both ends of the chain are short.
+  set scan_output [$block findBTerm "scan_out\[$chain\]"]
+  lassign [centre $scan_output] px py
+  set final {}
+  if {[llength $left] > 1} {
+    set distances [lmap candidate $left {
+      lassign [centre [lindex $candidate 1]] cx cy
+      expr {abs($cx - $px) + abs($cy - $py)}
+    }]
+    set last [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
+    set final [lindex $left $last]
+    set left [lreplace $left $last $last]
+  }
   set length 0
   set flop_count 0
   set tile_names {}
@@ -192,6 +207,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     lassign [lindex $left $best] input output insts
     set left [lreplace $left $best $best]
+    if {![llength $left] && [llength $final]} {
+      lappend left $final
+      set final {}
+    }
     detach $input
     $input connect $net
     if {[llength $insts] == 2} {
@@ -205,10 +224,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr flop_count [llength $insts]
     if {![llength $insts]} { lappend tile_names [[$input getInst] getName] }
   }
-  set scan_output [$block findBTerm "scan_out\[$chain\]"]
   detach $scan_output
   $scan_output connect $net
-  lassign [centre $scan_output] px py
   set length [expr {$length + abs($px - $x) + abs($py - $y)}]
   puts $report [format "chain %d: %d top flops, tiles %s, %.0f um" $chain $flop_count [join $tile_names " "] [microns $length]]
 }

@@ -19,7 +19,7 @@ proc macro_libs {corner} {
 set west_strip 25.0
 set east_strip 8.0
 set north_strip 6.0
-set south_block 50.0
+set south_block 35.0
 set channel 5.4
 set core_margin 0.540
 set sram_gap 2.0
