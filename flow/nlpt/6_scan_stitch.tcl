@@ -71,9 +71,50 @@ proc clock_of {inst} {
   $root getName
 }
 
+# a flop of another clock or an asynchronous reset port behind a net,
+# through buffers and at most one gate
+proc crossing {net clock} {
+  set from [source_of $net]
+  if {$from eq "NULL"} { return 0 }
+  if {[string match *dbBTerm* $from]} { return [expr {[$from getName] in {rst_n presetn}}] }
+  set inst [$from getInst]
+  if {[is_scan_flop $inst]} { return [expr {[clock_of $inst] ne $clock}] }
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    set behind [source_of [$input getNet]]
+    if {$behind eq "NULL"} continue
+    if {[string match *dbBTerm* $behind]} {
+      if {[$behind getName] in {rst_n presetn}} { return 1 }
+    } elseif {[is_scan_flop [$behind getInst]] && [clock_of [$behind getInst]] ne $clock} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the scan flops that a net reaches, through buffers and at most one gate
+proc flops_behind {net} {
+  set found {}
+  foreach inst [readers_of $net] {
+    if {[is_scan_flop $inst]} {
+      lappend found $inst
+    } elseif {![[$inst getMaster] isBlock]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[lmap reader [readers_of [$output getNet]] { expr {[is_scan_flop $reader] ? $reader : "NULL"} }]
+        }
+      }
+    } else {
+      lappend found NULL
+    }
+  }
+  return $found
+}
+
 # Scan flops by clock. A synchronizer's first stage, whose data comes from
 # the other clock or an asynchronous reset, goes into the chain right before
-# its second stage, so that no chain ends on it and nothing else reads it.
+# its second stage, so that no chain ends on it and nothing but the second
+# stage reads it.
 set flops {clk {} pclk {}}
 set second_of {}
 set seconds {}
@@ -82,20 +123,13 @@ foreach inst [$block getInsts] {
   set clock [clock_of $inst]
   if {$clock ni {clk pclk}} { error "[$inst getName] is clocked by $clock" }
   dict lappend flops $clock $inst
-  set from [source_of [[$inst findITerm D] getNet]]
-  if {$from eq "NULL"} continue
-  if {[string match *dbBTerm* $from]} {
-    set first [expr {[$from getName] in {rst_n presetn}}]
-  } else {
-    set first [expr {[is_scan_flop [$from getInst]] && [clock_of [$from getInst]] ne $clock}]
-  }
-  if {!$first} continue
-  set readers [readers_of [[$inst findITerm QN] getNet]]
-  if {[llength $readers] != 1 || ![is_scan_flop [lindex $readers 0]]} {
-    error "synchronizer [$inst getName] is read by [llength $readers] cells"
-  }
-  dict set second_of $inst [lindex $readers 0]
-  dict set seconds [lindex $readers 0] 1
+  if {![crossing [[$inst findITerm D] getNet] $clock]} continue
+  # a register that takes held words across, and feeds logic, is no synchronizer
+  set readers [flops_behind [[$inst findITerm QN] getNet]]
+  set second [lindex $readers 0]
+  if {[llength $readers] != 1 || $second eq "NULL" || $second eq $inst || [clock_of $second] ne $clock} continue
+  dict set second_of $inst $second
+  dict set seconds $second 1
 }
 puts "scan flops: clk [llength [dict get $flops clk]], pclk [llength [dict get $flops pclk]], synchronizers [dict size $second_of]"
 
@@ -164,6 +198,9 @@ proc output_net {term} {
 
 # each chain from its scan input, always on to the nearest element left
 set report [open $build_dir/reports/scan_chains.txt w]
+dict for {first second} $second_of {
+  puts $report "synchronizer: [$first getName] before [$second getName]"
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set left [dict get $members $chain]
   if {![llength $left]} { error "chain $chain is empty" }
