@@ -1,4 +1,4 @@
-# flop of the kit's scan twin for a plain flop master, or "" if it has none
+# the kit's scan twin of a plain flop master, or "" where it has none
 proc scan_twin {master} {
   foreach {plain scan} $::scan_twins {
     if {[regsub "^$plain\$" $master $scan twin]} {

@@ -13,15 +13,15 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* D
 
 # floorplan
 # The tile's width is the top's column. Its height was fixed from the first
-# synthesis: 2,308 um2 of cells with every flop counted as its scan twin, at
-# 58%, need 3,979 um2 of core, which is 93 rows of 158.868 um. With 0.54 um
-# of margin all round the die is 160.000 x 26.190 um. The floorplan stops if a
-# later netlist fills more than 62% of that core.
+# synthesis at N = 9: 2,472 um2 of cells with every flop counted as its scan
+# twin, at 58%, need 4,262 um2 of core, which is 100 rows of 158.868 um. With
+# 0.54 um of margin all round the die is 160.000 x 28.080 um. The floorplan
+# stops if a later netlist fills more than 62% of that core.
 set utilization 0.58
 set max_utilization 0.62
 set die_width 160.000
 set core_margin 0.540
-set core_rows 93
+set core_rows 100
 set signal_layers M2-M5
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
