@@ -286,7 +286,7 @@ module nlpt_model #(
       ring[slot(t - 37)][j] = sum;
     end
 
-    // taps: long taps after s+36, short taps after s+38
+    // long taps after s+36 and short taps after s+38
     for (int j = 0; j < 4; j++) long_taps[slot(t - 36)][j] = acc[N + 1 + j] >>> 12;
     for (int k = 0; k <= N; k++) short_taps[slot(t - 38)][k] = acc[k] >>> 12;
 
