@@ -19,11 +19,12 @@ if grep '\[SDC-' $(2).log; then rm -f $(2)/netlist.v; exit 1; fi; \
 echo "synthesis of $(1): $$(( $$(date +%s) - start )) s" | tee $(2).time
 endef
 
-# $(call layout,SCRIPT,BUILD_FOLDER,STAGE): log and time in BUILD_FOLDER/logs
+# $(call layout,SCRIPT,BUILD_FOLDER,STAGE[,VARIABLES]): log and time in
+# BUILD_FOLDER/logs; VARIABLES (NAME=VALUE ..) go to the script's environment
 define layout
 @mkdir -p $(2)/logs
 @start=$$(date +%s); \
-BUILD_DIR=$(2) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2)/logs/$(3).log 2>&1 \
+BUILD_DIR=$(2) $(4) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2)/logs/$(3).log 2>&1 \
   || { tail -n 20 $(2)/logs/$(3).log; exit 1; }; \
 echo "$(3): $$(( $$(date +%s) - start )) s" | tee $(2)/logs/$(3).time
 endef
