@@ -32,6 +32,16 @@ $(4) &: build/$(1)/$(2).stamp
 	$$(call layout,flow/$(1)/$(2).tcl,build/$(1),$(2))
 endef
 
+# $(call timing_model,LEVEL,SCRIPT,INPUT,CORNER): one Liberty view a corner,
+# each in a session of its own, as several loaded corners mix their delays
+define timing_model
+build/$(1)/$(2)_$(4).stamp: flow/$(1)/$(2).tcl $(3) $$($(1)_settings) $$($(1)_procs) FORCE
+	$$(call stamp,$$^,$$(layout_version))
+
+build/$(1)/abstract/$(1)_$(4).lib: build/$(1)/$(2)_$(4).stamp
+	$$(call layout,flow/$(1)/$(2).tcl,build/$(1),$(2)_$(4),CORNER=$(4))
+endef
+
 # $(call picture,LEVEL,DEF): DEF drawn to the same name with .png
 define picture
 build/$(1)/picture.stamp: $(2) flow/common/picture.tcl flow/common/platform.tcl FORCE
@@ -55,10 +65,11 @@ nlpt_tile_procs := flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.t
 
 .PHONY: nlpt_tile nlpt_tile-synth nlpt_tile-floorplan nlpt_tile-scan_swap \
   nlpt_tile-power nlpt_tile-global_place nlpt_tile-scan_stitch \
-  nlpt_tile-detail_place nlpt_tile-picture nlpt_tile-early clean-nlpt_tile
+  nlpt_tile-detail_place nlpt_tile-picture nlpt_tile-abstract nlpt_tile-early \
+  clean-nlpt_tile
 
 all: nlpt_tile
-nlpt_tile: nlpt_tile-detail_place nlpt_tile-picture
+nlpt_tile: nlpt_tile-detail_place nlpt_tile-picture nlpt_tile-abstract
 nlpt_tile-synth: $(tile)/1_synth/netlist.v
 nlpt_tile-floorplan: $(tile)/2_floorplan.odb
 nlpt_tile-scan_swap: $(tile)/3_scan_swap.odb
@@ -67,6 +78,8 @@ nlpt_tile-global_place: $(tile)/5_global_place.odb
 nlpt_tile-scan_stitch: $(tile)/6_scan_stitch.odb
 nlpt_tile-detail_place: $(tile)/placed.def
 nlpt_tile-picture: $(tile)/placed.png
+nlpt_tile-abstract: $(tile)/abstract/nlpt_tile.lef \
+  $(foreach corner,SS TT FF,$(tile)/abstract/nlpt_tile_$(corner).lib)
 
 $(tile)/1_synth.stamp: $(nlpt_tile_rtl) tools/synth.tcl $(nlpt_tile_settings) FORCE
 	$(call stamp,$^,$(synth_version))
@@ -81,6 +94,8 @@ $(eval $(call stage,nlpt_tile,5_global_place,$(tile)/4_power.odb,$(tile)/5_globa
 $(eval $(call stage,nlpt_tile,6_scan_stitch,$(tile)/5_global_place.odb,$(tile)/6_scan_stitch.odb))
 $(eval $(call stage,nlpt_tile,7_detail_place,$(tile)/6_scan_stitch.odb,$(tile)/placed.odb $(tile)/placed.def))
 $(eval $(call picture,nlpt_tile,$(tile)/placed.def))
+$(eval $(call stage,nlpt_tile,8_abstract,$(tile)/placed.odb,$(tile)/abstract/nlpt_tile.lef))
+$(foreach corner,SS TT FF,$(eval $(call timing_model,nlpt_tile,9_timing_model,$(tile)/placed.odb,$(corner))))
 
 nlpt_tile-early: $(tile)/placed.def
 	signoff run signoff/nlpt_tile.toml --early $(tile)/placed.def

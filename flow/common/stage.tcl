@@ -5,10 +5,10 @@ source flow/common/platform.tcl
 set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir/reports
 
-proc read_views {flavours dont_use} {
+proc read_views {flavours dont_use {corner SS}} {
   read_lef $::tech_lef
   foreach lef [cell_lefs $flavours] { read_lef $lef }
-  foreach lib [cell_libs SS $flavours] { read_liberty $lib }
+  foreach lib [cell_libs $corner $flavours] { read_liberty $lib }
   set_dont_use $dont_use
 }
 

@@ -63,3 +63,7 @@ set m5_strap {-width 0.216 -spacing 0.120 -pitch 5.400 -offset 1.000}
 
 # placement
 set place_density 0.65
+
+# timing model
+# the tile's clock insertion that the top's tree is balanced to
+set planned_insertion 130
