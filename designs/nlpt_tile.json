@@ -47,8 +47,10 @@
       "+test=rst_n",
       "+test=presetn",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13",
-      "+test=sweep_rst_n",
-      "+test=sweep_presetn"
+      "+test=sweep_write_rst_n",
+      "+test=sweep_read_rst_n",
+      "+test=sweep_write_presetn",
+      "+test=sweep_read_presetn +verilator+rand+reset+2 +verilator+seed+14"
     ]
   },
   "spec": "doc/specification.rst",
