@@ -6,6 +6,9 @@ LAYPNR ?= laypnr
 synth_version := $(shell $(GATESYN) --version 2>&1)
 layout_version := $(shell $(LAYPNR) --version 2>&1)
 
+# options of laypnr's own, which the layout scripts ask for by step
+layout_hooks := tools/layout_hooks.tcl
+
 # $(call synthesize,DESIGN,FOLDER,RTL_FILES): netlist.v, stages/ and reports
 # in FOLDER, log in FOLDER.log
 # gatesyn only warns of a constraint that it can't apply (SDC-002), so such a
@@ -24,7 +27,7 @@ endef
 define layout
 @mkdir -p $(2)/logs
 @start=$$(date +%s); \
-BUILD_DIR=$(2) $(4) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2)/logs/$(3).log 2>&1 \
+BUILD_DIR=$(2) LAYOUT_HOOKS=$(layout_hooks) $(4) $(LAYPNR) -threads $(THREADS) -no_splash -exit $(1) > $(2)/logs/$(3).log 2>&1 \
   || { tail -n 20 $(2)/logs/$(3).log; exit 1; }; \
 echo "$(3): $$(( $$(date +%s) - start )) s" | tee $(2)/logs/$(3).time
 endef
