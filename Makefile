@@ -44,16 +44,18 @@ endef
 
 # $(call picture,LEVEL,DEF): DEF drawn to the same name with .png
 define picture
-build/$(1)/picture.stamp: $(2) flow/common/picture.tcl flow/common/platform.tcl FORCE
+build/$(1)/$(notdir $(2:.def=))_picture.stamp: $(2) flow/common/picture.tcl flow/common/platform.tcl FORCE
 	$$(call stamp,$$^,)
 
-$(2:.def=.png): build/$(1)/picture.stamp
+$(2:.def=.png): build/$(1)/$(notdir $(2:.def=))_picture.stamp
 	@QT_QPA_PLATFORM=offscreen DESIGN=$(1) DEF=$(2) IMAGE=$$@ \
-	  openroad -no_splash -exit flow/common/picture.tcl > build/$(1)/logs/picture.log 2>&1 \
-	  || { tail -n 20 build/$(1)/logs/picture.log; exit 1; }
+	  openroad -no_splash -exit flow/common/picture.tcl > build/$(1)/logs/$(notdir $(2:.def=))_picture.log 2>&1 \
+	  || { tail -n 20 build/$(1)/logs/$(notdir $(2:.def=))_picture.log; exit 1; }
 endef
 
 # nlpt_tile
+# nlpt_tile runs through detailed placement; the clock tree, routing, ECO,
+# final layout and the views for the top follow in their own targets.
 
 tile := build/nlpt_tile
 nlpt_tile_rtl := rtl/nlpt_pkg.sv rtl/nlpt_sincos_pkg.sv rtl/nlpt_clock_gate.sv \
@@ -61,15 +63,18 @@ nlpt_tile_rtl := rtl/nlpt_pkg.sv rtl/nlpt_sincos_pkg.sv rtl/nlpt_clock_gate.sv \
   rtl/nlpt_slicer.sv rtl/nlpt_gradient.sv rtl/nlpt_tile.sv
 nlpt_tile_settings := flow/common/platform.tcl flow/nlpt_tile/settings.tcl \
   constraints/nlpt_tile_func.sdc $(constraint_helpers)
-nlpt_tile_procs := flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl
+nlpt_tile_procs := flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl \
+  $(layout_hooks)
+nlpt_tile_final := $(tile)/final.odb $(tile)/final.def $(tile)/final.v $(tile)/final.spef $(tile)/final.gds
 
 .PHONY: nlpt_tile nlpt_tile-synth nlpt_tile-floorplan nlpt_tile-scan_swap \
   nlpt_tile-power nlpt_tile-global_place nlpt_tile-scan_stitch \
-  nlpt_tile-detail_place nlpt_tile-picture nlpt_tile-abstract nlpt_tile-early \
-  clean-nlpt_tile
+  nlpt_tile-detail_place nlpt_tile-picture nlpt_tile-cts nlpt_tile-route \
+  nlpt_tile-eco nlpt_tile-final nlpt_tile-views nlpt_tile-abstract \
+  nlpt_tile-early nlpt_tile-signoff clean-nlpt_tile
 
 all: nlpt_tile
-nlpt_tile: nlpt_tile-detail_place nlpt_tile-picture nlpt_tile-abstract
+nlpt_tile: nlpt_tile-detail_place nlpt_tile-picture
 nlpt_tile-synth: $(tile)/1_synth/netlist.v
 nlpt_tile-floorplan: $(tile)/2_floorplan.odb
 nlpt_tile-scan_swap: $(tile)/3_scan_swap.odb
@@ -78,8 +83,13 @@ nlpt_tile-global_place: $(tile)/5_global_place.odb
 nlpt_tile-scan_stitch: $(tile)/6_scan_stitch.odb
 nlpt_tile-detail_place: $(tile)/placed.def
 nlpt_tile-picture: $(tile)/placed.png
-nlpt_tile-abstract: $(tile)/abstract/nlpt_tile.lef \
+nlpt_tile-cts: $(tile)/8_cts.odb
+nlpt_tile-route: $(tile)/9_route.odb
+nlpt_tile-eco: $(tile)/10_eco.odb
+nlpt_tile-final: $(nlpt_tile_final) $(tile)/final.png
+nlpt_tile-views: $(tile)/abstract/nlpt_tile.lef \
   $(foreach corner,SS TT FF,$(tile)/abstract/nlpt_tile_$(corner).lib)
+nlpt_tile-abstract: nlpt_tile-views
 
 $(tile)/1_synth.stamp: $(nlpt_tile_rtl) tools/synth.tcl $(nlpt_tile_settings) FORCE
 	$(call stamp,$^,$(synth_version))
@@ -94,11 +104,19 @@ $(eval $(call stage,nlpt_tile,5_global_place,$(tile)/4_power.odb,$(tile)/5_globa
 $(eval $(call stage,nlpt_tile,6_scan_stitch,$(tile)/5_global_place.odb,$(tile)/6_scan_stitch.odb))
 $(eval $(call stage,nlpt_tile,7_detail_place,$(tile)/6_scan_stitch.odb,$(tile)/placed.odb $(tile)/placed.def))
 $(eval $(call picture,nlpt_tile,$(tile)/placed.def))
-$(eval $(call stage,nlpt_tile,8_abstract,$(tile)/placed.odb,$(tile)/abstract/nlpt_tile.lef))
-$(foreach corner,SS TT FF,$(eval $(call timing_model,nlpt_tile,9_timing_model,$(tile)/placed.odb,$(corner))))
+$(eval $(call stage,nlpt_tile,8_cts,$(tile)/placed.odb,$(tile)/8_cts.odb))
+$(eval $(call stage,nlpt_tile,9_route,$(tile)/8_cts.odb,$(tile)/9_route.odb))
+$(eval $(call stage,nlpt_tile,10_eco,$(tile)/9_route.odb,$(tile)/10_eco.odb))
+$(eval $(call stage,nlpt_tile,11_final,$(tile)/10_eco.odb flow/common/stream.py,$(nlpt_tile_final)))
+$(eval $(call picture,nlpt_tile,$(tile)/final.def))
+$(eval $(call stage,nlpt_tile,12_abstract,$(tile)/final.odb,$(tile)/abstract/nlpt_tile.lef))
+$(foreach corner,SS TT FF,$(eval $(call timing_model,nlpt_tile,13_timing_model,$(tile)/final.odb $(tile)/final.spef,$(corner))))
 
 nlpt_tile-early: $(tile)/placed.def
 	signoff run signoff/nlpt_tile.toml --early $(tile)/placed.def
+
+nlpt_tile-signoff: $(nlpt_tile_final)
+	signoff run signoff/nlpt_tile.toml --out build/signoff/nlpt_tile -j 4
 
 clean-nlpt_tile:
 	rm -rf $(tile)

@@ -35,6 +35,10 @@ proc cell_lefs {flavours} {
   return $files
 }
 
+proc cell_gds {flavours} {
+  lmap flavour $flavours { string cat $::platform_dir/gds/asap7sc7p5t_28_[flavour_tag $flavour]_220121a.gds }
+}
+
 proc cell_libs {corner flavours} {
   set dir $::platform_dir/lib/NLDM
   set files {}

@@ -12,11 +12,35 @@ proc read_views {flavours dont_use {corner SS}} {
   set_dont_use $dont_use
 }
 
+# Several corners in one session, given as pairs of a name and the kit's
+# corner, such as {slow SS fast FF}. Each corner reads its own libraries.
+proc read_corner_views {flavours dont_use corners} {
+  read_lef $::tech_lef
+  foreach lef [cell_lefs $flavours] { read_lef $lef }
+  define_corners {*}[dict keys $corners]
+  dict for {name corner} $corners {
+    foreach lib [cell_libs $corner $flavours] { read_liberty -corner $name $lib }
+  }
+  set_dont_use $dont_use
+}
+
+# Options that only the team's layout tool has come from a hook in tools/,
+# named by LAYOUT_HOOKS. Without one, steps take the plain commands' defaults.
+proc tool_options {step} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # A warning while the constraints are read (a name that matches nothing, an
 # option that is dropped) stops the stage, since timing would else go on
-# without that constraint.
+# without that constraint. Once the tree is built the constraints time the
+# design, and the FF libraries then warn of arcs that they lack (STA-1122),
+# which is no fault of the constraints.
 proc read_constraints {sdc} {
   tee -variable log [list read_sdc $sdc]
+  set log [regsub -all -line {^.*STA-1122.*$} $log {}]
   if {[regexp -nocase -line {^\[?(warning|error)} $log]} {
     error "$sdc was not read cleanly, see the messages above"
   }
@@ -136,6 +160,49 @@ proc report_stage {name} {
     {report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}}
   } {
     tee -append -file $file $command
+  }
+}
+
+# Extracted wires reach the timer only through a SPEF file.
+proc extract_wires {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# setup, hold, slew, capacitance and fanout misses at every corner
+proc timing_misses {} {
+  set misses {}
+  if {[worst_slack -max] < 0} { lappend misses setup }
+  if {[worst_slack -min] < 0} { lappend misses hold }
+  if {[sta::max_slew_violation_count]} { lappend misses slew }
+  if {[sta::max_capacitance_violation_count]} { lappend misses capacitance }
+  if {[sta::max_fanout_violation_count]} { lappend misses fanout }
+  return $misses
+}
+
+# The router's own check over the whole die; every marker stops the stage.
+proc check_routing {name} {
+  set file $::build_dir/reports/${name}_drc.rpt
+  file delete $file
+  drt::check_drc -output_file $file
+  set block [ord::get_db_block]
+  set count 0
+  foreach category [$block getMarkerCategories] {
+    incr count [$category getMarkerCount]
+  }
+  if {$count} {
+    error "$count routing violations, see $file"
+  }
+}
+
+# insertion delay and skew of every clock at each corner
+proc report_clock_tree {name corners} {
+  set file $::build_dir/reports/${name}_clock.txt
+  file delete $file
+  foreach corner $corners {
+    tee -append -file $file [list report_clock_latency -corner $corner]
+    tee -append -file $file [list report_clock_skew -corner $corner]
   }
 }
 

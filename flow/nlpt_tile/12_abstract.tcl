@@ -2,7 +2,7 @@ source flow/common/stage.tcl
 source flow/nlpt_tile/settings.tcl
 
 read_views $flavours $dont_use
-read_db $build_dir/placed.odb
+read_db $build_dir/final.odb
 
 # every layer that the tile uses is closed to the top over the whole die
 file mkdir $build_dir/abstract

@@ -3,7 +3,7 @@ source flow/nlpt_tile/settings.tcl
 
 set corner $::env(CORNER)
 read_views $flavours $dont_use $corner
-read_db $build_dir/placed.odb
+read_db $build_dir/final.odb
 
 # The top counts the drive of its own cells, so the model is written from the
 # constraints without their driving cells, which would else enter every arc.
@@ -15,12 +15,11 @@ file mkdir $build_dir/abstract
 set file [open $model_sdc w]
 puts $file $text
 close $file
+
+set ::clock_tree_built 1
 read_constraints $model_sdc
 # with scan_en free the model holds the arcs of both modes
 free_scan_enable $scan_enable
 
-# Until the tile has its clock tree, the model takes the planned insertion.
-set_clock_latency $planned_insertion [get_clocks clk]
-
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$corner $build_dir/abstract/${design}_$corner.lib

@@ -10,18 +10,22 @@ set flavours {LVT RVT}
 # the kit's slowest sizes, flops without a scan twin, scan flops and clock
 # gates, which only the scan swap and the RTL may place
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
+set scan_flops {SDF*}
 
 # floorplan
-# The tile's width is the top's column. Its height was fixed from the first
-# synthesis at N = 9: 2,472 um2 of cells with every flop counted as its scan
-# twin, at 58%, need 4,262 um2 of core, which is 100 rows of 158.868 um. With
-# 0.54 um of margin all round the die is 160.000 x 28.080 um. The floorplan
-# stops if a later netlist fills more than 62% of that core.
+# The tile is narrow so that the top comes out about 1:4. The top is the tile
+# width plus 33 um of west and east strips wide, and 16 times the tile height
+# plus a 5.4 um channel, plus about 41 um of north strip, south block and
+# margins, tall. At 160 x 28.08 um that gave 193 x 580 um (1:3). With the
+# tile's core held at 58% of 2,472 um2 of cells (every flop counted as its
+# scan twin), a die 132 um wide has 2,424 sites of core and needs 121 rows,
+# so the tile is 132.000 x 33.750 um and the top 165 x 667 um (1:4.0). The
+# floorplan stops if a later netlist fills more than 62% of that core.
 set utilization 0.58
 set max_utilization 0.62
-set die_width 160.000
+set die_width 132.000
 set core_margin 0.540
-set core_rows 100
+set core_rows 121
 set signal_layers M2-M5
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -67,3 +71,30 @@ set place_density 0.65
 # timing model
 # the tile's clock insertion that the top's tree is balanced to
 set planned_insertion 130
+
+# clock tree
+# LVT buffers, with the clock gates taken from the RTL's x1 to LVT x4, which
+# saves about 25 ps of insertion. Leaves drive up to 64 registers at a slew
+# of 60 ps at SS. A skew bound of 30 ps costs one level less than 20 ps, and
+# about 25 ps less insertion.
+set corners {slow SS fast FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root BUFx24_ASAP7_75t_L
+set clock_gate ICGx4_ASAP7_75t_L
+set clock_leaf_size 64
+set clock_buffer_distance 100
+set clock_slew 60
+set clock_skew 30
+
+# timing repair after the tree, at SS and FF together
+# Hold inside the tile read 4 to 6 ps better alone than in flat timing of
+# the top, so hold is repaired to 10 ps.
+set hold_margin 10
+
+# routing
+# The top routes beside the tile, so detailed routing takes at most 8 threads.
+set route_threads 8
+set rc_rules $platform_dir/rcx_patterns.rules
+
+# fill, in each flavour so that a gap takes that of its neighbours
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
