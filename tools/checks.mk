@@ -1,0 +1,169 @@
+# command lines of the project's own checks, those that signoff does not
+# make, for the root Makefile; every check prints its figures and ends with a
+# PASS or FAIL line
+
+POPPY ?= poppy
+LAYPNR ?= laypnr
+CHECK_THREADS ?= 3
+CHECK_TIMEOUT ?= 1800
+checks := build/checks
+
+own_checks := check-floorplan check-slvt check-pin-map check-reset check-scan-shift \
+  check-clock-latency check-flat-timing check-tile-models
+
+levels := nlpt_tile nlpt
+floorplan_checks := $(foreach level,$(levels),check-floorplan-$(level))
+scan_checks := $(foreach level,$(levels),check-scan-shift-$(level))
+corner_modes := SS-func SS-shift FF-func FF-shift
+clock_checks := $(foreach case,$(corner_modes),check-clock-latency-$(case))
+flat_checks := $(foreach case,$(corner_modes),check-flat-timing-$(case))
+model_checks := $(foreach corner,SS TT FF,check-tile-models-$(corner))
+
+.PHONY: checks signoff $(own_checks) $(floorplan_checks) $(scan_checks) \
+  $(clock_checks) $(flat_checks) $(model_checks)
+
+checks:
+	@$(MAKE) --no-print-directory -k $(own_checks)
+
+# $(call check,NAME,LOG,COMMAND): COMMAND with a time-out, its output in LOG.
+# The check's own lines are shown. It passes only if COMMAND ends with 0 and
+# printed its PASS line, so a crash, a time-out or an early end fails.
+define check
+@mkdir -p $(dir $(2))
+@timeout $(CHECK_TIMEOUT) $(3) > $(2) 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL)|^$(1)[ :]' $(2); \
+if [ $$status -ne 0 ] || ! grep -q '^PASS $(1)' $(2); then \
+  if [ $$status -eq 124 ]; then echo "FAIL $(1): no end after $(CHECK_TIMEOUT) s, see $(2)"; \
+  elif ! grep -q '^FAIL' $(2); then tail -n 20 $(2); echo "FAIL $(1): ended with $$status and no verdict, see $(2)"; fi; \
+  exit 1; \
+fi
+endef
+
+# a database or view that a check reads, and fails without
+define needs
+@for file in $(1); do \
+  [ -s "$$file" ] || { echo "FAIL $(2): $$file does not exist yet"; exit 1; }; \
+done
+endef
+
+# floorplan and scan targets, on the placed databases
+FLOORPLAN_STAGE ?= placed
+
+check-floorplan:
+	@$(MAKE) --no-print-directory -k $(floorplan_checks)
+
+$(floorplan_checks): check-floorplan-%:
+	$(call needs,build/$*/$(FLOORPLAN_STAGE).odb,floorplan $*)
+	$(call check,floorplan $*,$(checks)/floorplan/$*.log,\
+	  env DESIGN=$* DB=build/$*/$(FLOORPLAN_STAGE).odb $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_floorplan.tcl)
+
+# SLVT share of the final layouts
+LAYOUT_STAGE ?= final
+
+check-slvt:
+	$(call needs,build/nlpt_tile/$(LAYOUT_STAGE).def build/nlpt/$(LAYOUT_STAGE).def,slvt)
+	$(call check,slvt,$(checks)/slvt.log,\
+	  python3 scripts/check_slvt.py --tile build/nlpt_tile/$(LAYOUT_STAGE).def --top build/nlpt/$(LAYOUT_STAGE).def)
+
+# north and south pins of the final DEF and LEF against the pin map
+TOP_LEF ?= build/nlpt/abstract/nlpt.lef
+
+check-pin-map:
+	$(call needs,build/nlpt/$(LAYOUT_STAGE).def $(TOP_LEF) build/nlpt/pin_map.csv,pin_map)
+	$(call check,pin_map,$(checks)/pin_map.log,\
+	  python3 scripts/check_pin_map.py --def build/nlpt/$(LAYOUT_STAGE).def --lef $(TOP_LEF) --map build/nlpt/pin_map.csv)
+
+# four-state reset of the top's RTL, with the kit's model of the clock gate
+cell_model_folder := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+check-reset:
+	$(call check,reset,$(checks)/reset/nlpt.log,\
+	  $(POPPY) sim $(nlpt_rtl) model/fakeregfile_64x64.sv $(cell_model_folder)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  tests/cases/nlpt_reset_tb.sv --top nlpt_reset_tb -nospecify --threads $(CHECK_THREADS))
+
+# Scan shift on each level's final netlist. A level without one yet is
+# written from its latest database, and the check says so.
+final_or_latest = $(if $(wildcard build/$(1)/final.v),build/$(1)/final.v,$(checks)/scan/$(1)_latest.v)
+
+$(checks)/cells/asap7.v: scripts/cell_models.py
+	@python3 scripts/cell_models.py --out $@
+
+$(checks)/scan/%_latest.v: FORCE
+	@mkdir -p $(@D)
+	@db=$$(ls -t build/$*/*.odb 2>/dev/null | head -n 1); \
+	[ -n "$$db" ] || { echo "FAIL scan_shift $*: no database"; exit 1; }; \
+	echo "scan_shift $*: no final netlist yet, written from $$db"; \
+	DB=$$db NETLIST=$@ $(LAYPNR) -no_splash -exit scripts/write_netlist.tcl > $(@D)/$*_latest.log 2>&1 \
+	  || { tail -n 20 $(@D)/$*_latest.log; exit 1; }
+
+scan_netlists_nlpt_tile = $(call final_or_latest,nlpt_tile)
+scan_netlists_nlpt = $(call final_or_latest,nlpt_tile) $(call final_or_latest,nlpt)
+scan_files_nlpt_tile = $(scan_netlists_nlpt_tile)
+scan_files_nlpt = model/fakeregfile_64x64.sv $(scan_netlists_nlpt)
+scan_define_nlpt_tile = -DTILE
+scan_tile_nlpt = --tile-netlist $(call final_or_latest,nlpt_tile)
+
+check-scan-shift:
+	@$(MAKE) --no-print-directory -k $(scan_checks)
+
+$(scan_checks): check-scan-shift-%: $(checks)/cells/asap7.v
+	@$(MAKE) --no-print-directory $(filter $(checks)/scan/%_latest.v,$(scan_netlists_$*))
+	@mkdir -p $(checks)/scan
+	@python3 scripts/scan_chains.py --design $* --netlist $(call final_or_latest,$*) $(scan_tile_$*) \
+	  > $(checks)/scan/$*.args 2> $(checks)/scan/$*_chains.log; status=$$?; \
+	cat $(checks)/scan/$*_chains.log; exit $$status
+	$(call check,scan_shift $*,$(checks)/scan/$*.log,\
+	  $(POPPY) sim $(scan_define_$*) $(checks)/cells/asap7.v $(scan_files_$*) tests/cases/scan_shift_tb.sv \
+	  --top scan_shift_tb -nospecify --threads $(CHECK_THREADS) -f $(checks)/scan/$*.args)
+
+# Clock latency of the top's port registers after the clock tree, on the
+# routed top with signoff's parasitics. With CLOCK_SPEF_DIR empty, the
+# parasitics are estimated from the placement, for a clock tree database.
+CLOCK_DB ?= build/nlpt/final.odb
+CLOCK_SPEF_DIR ?= build/signoff/nlpt/parasitics
+corner_of = $(word 1,$(subst -, ,$(1)))
+mode_of = $(word 2,$(subst -, ,$(1)))
+clock_spef = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(call corner_of,$(1)).spef)
+
+check-clock-latency:
+	@$(MAKE) --no-print-directory -k $(clock_checks)
+
+$(clock_checks): check-clock-latency-%:
+	$(call needs,$(CLOCK_DB) $(call clock_spef,$*),clock_latency $(subst -, ,$*))
+	$(call check,clock_latency $(subst -, ,$*),$(checks)/clock_latency/$*.log,\
+	  env DB=$(CLOCK_DB) CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) SPEF=$(call clock_spef,$*) \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_clock_latency.tcl)
+
+# flat timing of both levels, from signoff's final netlists and parasitics
+signoff_top := build/signoff/nlpt
+signoff_tile := build/signoff/nlpt_tile
+flat_inputs = $(signoff_top)/layout/final.v $(signoff_tile)/layout/final.v \
+  $(signoff_top)/parasitics/$(call corner_of,$(1)).spef $(signoff_tile)/parasitics/$(call corner_of,$(1)).spef
+
+check-flat-timing:
+	@$(MAKE) --no-print-directory -k $(flat_checks)
+
+$(flat_checks): check-flat-timing-%:
+	$(call needs,$(call flat_inputs,$*),flat_timing $(subst -, ,$*))
+	$(call check,flat_timing $(subst -, ,$*),$(checks)/flat_timing/$*.log,\
+	  env CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) \
+	  TOP_NETLIST=$(word 1,$(call flat_inputs,$*)) TILE_NETLIST=$(word 2,$(call flat_inputs,$*)) \
+	  TOP_SPEF=$(word 3,$(call flat_inputs,$*)) TILE_SPEF=$(word 4,$(call flat_inputs,$*)) \
+	  REPORT=$(checks)/flat_timing/$*_paths.txt \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_flat_timing.tcl)
+
+# the tile's models that the top reads, against the routed tile's timing
+# with signoff's parasitics
+check-tile-models:
+	@$(MAKE) --no-print-directory -k $(model_checks)
+
+$(model_checks): check-tile-models-%:
+	$(call needs,$(TILE_VIEWS)/nlpt_tile_$*.lib $(signoff_tile)/layout/final.v $(signoff_tile)/parasitics/$*.spef,tile_models $*)
+	@mkdir -p $(checks)/tile_models
+	@env CORNER=$* NETLIST=$(signoff_tile)/layout/final.v SPEF=$(signoff_tile)/parasitics/$*.spef OUT=$(checks)/tile_models \
+	  timeout $(CHECK_TIMEOUT) $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/tile_model.tcl \
+	  > $(checks)/tile_models/$*_extracted.log 2>&1 \
+	  || { tail -n 20 $(checks)/tile_models/$*_extracted.log; echo "FAIL tile_models $*: the extracted tile could not be timed"; exit 1; }
+	$(call check,tile_models $*,$(checks)/tile_models/$*.log,\
+	  python3 scripts/check_tile_models.py --corner $* --model $(TILE_VIEWS)/nlpt_tile_$*.lib \
+	  --extracted $(checks)/tile_models/nlpt_tile_$*.lib --latency $(checks)/tile_models/latency_$*.txt)
