@@ -45,7 +45,11 @@ set ::clock_tree_built 1
 read_sdc constraints/nlpt_$mode.sdc
 set_propagated_clock [all_clocks]
 tee -variable annotation {report_parasitic_annotation}
-puts "flat_timing $label: [llength [get_cells -hierarchical *]] instances; [string trim [lindex [split [string trim $annotation] \n] end]]"
+if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] || ![regexp {Found (\d+) partially} $annotation -> partly]} {
+  fail "the parasitic annotation report was not read"
+} else {
+  puts "flat_timing $label: [llength [get_cells -hierarchical *]] instances, $unannotated drivers without parasitics and $partly with some"
+}
 
 # slack
 set figures {}

@@ -1,0 +1,52 @@
+# faults planted for the own checks of nlpt; each command runs one check of
+# tools/checks.mk, passes on a clean copy and prints its FAIL line here
+
+[[fault]]
+name = "floorplan_cell_over_tile"
+build = "make fault-cell_over_tile"
+command = "make check-floorplan-nlpt"
+says = "FAIL floorplan nlpt"
+needs = ["build/nlpt/placed.odb"]
+
+[[fault]]
+name = "clock_latency_past_the_tree"
+build = "make fault-clock_pin_to_root"
+command = "make check-clock-latency-SS-func"
+says = "FAIL clock_latency SS func"
+needs = ["build/nlpt/final.odb", "build/nlpt_tile/abstract/nlpt_tile_SS.lib", "build/checks/views/nlpt/parasitics/SS.spef"]
+
+[[fault]]
+name = "slvt_everywhere"
+build = "python3 tests/faults/all_slvt.py build/nlpt_tile/final.def"
+command = "make check-slvt"
+says = "FAIL slvt"
+needs = ["build/nlpt_tile/final.def", "build/nlpt/final.def"]
+
+[[fault]]
+name = "pin_map_shifted_pin"
+build = "python3 tests/faults/shift_south_pin.py build/nlpt/final.def"
+command = "make check-pin-map"
+says = "FAIL pin_map"
+needs = ["build/nlpt/final.def", "build/nlpt/abstract/nlpt.lef"]
+
+[[fault]]
+name = "reset_valid_kept"
+build = "python3 tests/faults/drop_valid_reset.py"
+command = "make check-reset"
+says = "FAIL reset"
+
+[[fault]]
+name = "scan_shift_enable_tied"
+build = "python3 tests/faults/scan_enable_tied.py build/nlpt_tile/final.v"
+command = "make check-scan-shift-nlpt"
+says = "FAIL scan_shift nlpt"
+needs = ["build/nlpt_tile/final.v", "build/nlpt/final.v"]
+
+# the tile's wires twenty times heavier at SS
+[[fault]]
+name = "flat_timing_heavy_tile_wires"
+build = "python3 tests/faults/heavy_wires.py build/checks/views/nlpt_tile/parasitics/SS.spef"
+command = "make check-flat-timing-SS-func"
+says = "FAIL flat_timing SS func"
+needs = ["build/checks/views/nlpt/layout/final.v", "build/checks/views/nlpt_tile/layout/final.v",
+         "build/checks/views/nlpt/parasitics/SS.spef", "build/checks/views/nlpt_tile/parasitics/SS.spef"]

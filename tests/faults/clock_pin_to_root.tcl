@@ -1,0 +1,20 @@
+# deliberate test bug: the register behind sym_out_valid clocked straight from
+# the clk port, past the tree
+
+read_db build/nlpt/final.odb
+set block [ord::get_db_block]
+set net [[$block findBTerm sym_out_valid] getNet]
+while 1 {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { error "sym_out_valid has no driver" }
+  if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} break
+  set net [[$driver findITerm A] getNet]
+}
+set clock [$driver findITerm CLK]
+$clock disconnect
+$clock connect [[$block findBTerm clk] getNet]
+puts "fault: [$driver getName] clocked from the clk port"
+write_db build/nlpt/final.odb
