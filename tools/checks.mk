@@ -39,6 +39,19 @@ if [ $$status -ne 0 ] || ! grep -q '^PASS $(1)' $(2); then \
 fi
 endef
 
+# Signoff's final netlists and parasitics, copied where the checks read them.
+# A copy of the project for a planted fault leaves out signoff's own folders,
+# so the checks never read those directly.
+views := $(checks)/views
+define refresh_views
+@for file in $(1); do \
+  from=build/signoff/$${file#$(views)/}; \
+  if [ -s $$from ] && { [ ! -e $$file ] || [ $$from -nt $$file ]; }; then \
+    mkdir -p $$(dirname $$file) && cp $$from $$file; \
+  fi; \
+done
+endef
+
 # a database or view that a check reads, and fails without
 define needs
 @for file in $(1); do \
@@ -120,7 +133,7 @@ $(scan_checks): check-scan-shift-%: $(checks)/cells/asap7.v
 # routed top with signoff's parasitics. With CLOCK_SPEF_DIR empty, the
 # parasitics are estimated from the placement, for a clock tree database.
 CLOCK_DB ?= build/nlpt/final.odb
-CLOCK_SPEF_DIR ?= build/signoff/nlpt/parasitics
+CLOCK_SPEF_DIR ?= $(views)/nlpt/parasitics
 corner_of = $(word 1,$(subst -, ,$(1)))
 mode_of = $(word 2,$(subst -, ,$(1)))
 clock_spef = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(call corner_of,$(1)).spef)
@@ -129,14 +142,15 @@ check-clock-latency:
 	@$(MAKE) --no-print-directory -k $(clock_checks)
 
 $(clock_checks): check-clock-latency-%:
+	$(call refresh_views,$(filter $(views)/%,$(call clock_spef,$*)))
 	$(call needs,$(CLOCK_DB) $(call clock_spef,$*),clock_latency $(subst -, ,$*))
 	$(call check,clock_latency $(subst -, ,$*),$(checks)/clock_latency/$*.log,\
 	  env DB=$(CLOCK_DB) CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) SPEF=$(call clock_spef,$*) \
 	  $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_clock_latency.tcl)
 
 # flat timing of both levels, from signoff's final netlists and parasitics
-signoff_top := build/signoff/nlpt
-signoff_tile := build/signoff/nlpt_tile
+signoff_top := $(views)/nlpt
+signoff_tile := $(views)/nlpt_tile
 flat_inputs = $(signoff_top)/layout/final.v $(signoff_tile)/layout/final.v \
   $(signoff_top)/parasitics/$(call corner_of,$(1)).spef $(signoff_tile)/parasitics/$(call corner_of,$(1)).spef
 
@@ -144,6 +158,7 @@ check-flat-timing:
 	@$(MAKE) --no-print-directory -k $(flat_checks)
 
 $(flat_checks): check-flat-timing-%:
+	$(call refresh_views,$(call flat_inputs,$*))
 	$(call needs,$(call flat_inputs,$*),flat_timing $(subst -, ,$*))
 	$(call check,flat_timing $(subst -, ,$*),$(checks)/flat_timing/$*.log,\
 	  env CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) \
@@ -158,6 +173,7 @@ check-tile-models:
 	@$(MAKE) --no-print-directory -k $(model_checks)
 
 $(model_checks): check-tile-models-%:
+	$(call refresh_views,$(signoff_tile)/layout/final.v $(signoff_tile)/parasitics/$*.spef)
 	$(call needs,$(TILE_VIEWS)/nlpt_tile_$*.lib $(signoff_tile)/layout/final.v $(signoff_tile)/parasitics/$*.spef,tile_models $*)
 	@mkdir -p $(checks)/tile_models
 	@env CORNER=$* NETLIST=$(signoff_tile)/layout/final.v SPEF=$(signoff_tile)/parasitics/$*.spef OUT=$(checks)/tile_models \
@@ -167,3 +183,29 @@ $(model_checks): check-tile-models-%:
 	$(call check,tile_models $*,$(checks)/tile_models/$*.log,\
 	  python3 scripts/check_tile_models.py --corner $* --model $(TILE_VIEWS)/nlpt_tile_$*.lib \
 	  --extracted $(checks)/tile_models/nlpt_tile_$*.lib --latency $(checks)/tile_models/latency_$*.txt)
+
+# damage that a [[fault]] plants in a copy of a layout database, by
+# tests/faults/NAME.tcl
+fault-%: tests/faults/%.tcl
+	@mkdir -p $(checks)
+	@$(LAYPNR) -no_splash -exit $< > $(checks)/fault-$*.log 2>&1 || { tail -n 20 $(checks)/fault-$*.log; exit 1; }
+	@grep '^fault:' $(checks)/fault-$*.log
+
+# Every level from a clean checkout to GDS, signoff on the tile and then on
+# the top, and every own check. All of them run, and the target fails if any
+# of them failed.
+all_views := $(foreach level,nlpt_tile nlpt,$(views)/$(level)/layout/final.v \
+  $(foreach corner,SS TT FF,$(views)/$(level)/parasitics/$(corner).spef))
+
+signoff:
+	$(MAKE) nlpt_tile nlpt_tile-final nlpt_tile-views
+	$(MAKE) nlpt nlpt-final nlpt-views
+	@status=0; \
+	signoff run signoff/nlpt_tile.toml -j $(THREADS) || status=1; \
+	signoff run signoff/nlpt.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory refresh-views && $(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+.PHONY: refresh-views
+refresh-views:
+	$(call refresh_views,$(all_views))
