@@ -52,25 +52,49 @@ proc fail {text} {
   incr ::faults
 }
 
-# the tile's own insertion, from its model's clock tree paths
-proc internal_latency {lib_file} {
+# the tile's own insertion at a clock slew, midway between its model's
+# shortest and longest clock tree paths
+proc read_clock_tree_paths {lib_file} {
   set file [open $lib_file]
   set text [read $file]
   close $file
-  set values {}
+  set tables {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type\\s*:\\s*$kind\\s*;.*?cell_rise\\s*\\(\[^)\]*\\)\\s*\\{(.*?)\\}" $text -> table]} {
-      error "$lib_file has no $kind"
+    set pattern [format {timing_type\s*:\s*%s\s*;\s*cell_rise\s*\((\w*)\)\s*\{\s*values\s*\(([^)]*)\)} $kind]
+    if {![regexp $pattern $text -> template values]} {
+      error "$lib_file has no $kind with a rising table"
     }
-    if {![regexp {values\s*\(([^)]*)\)} $table -> numbers]} {
-      error "$lib_file: the $kind has no values"
+    set values [regexp -all -inline {[-0-9.eE+]+} $values]
+    set index {}
+    if {[llength $values] > 1} {
+      set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*?index_1\s*\("([^"]*)"} $template]
+      if {![regexp $pattern $text -> index]} {
+        error "$lib_file has no index for $template"
+      }
+      set index [split $index ,]
     }
-    set numbers [regexp -all -inline {[-0-9.eE+]+} [string map {\" " " , " " \\ " "} $numbers]]
-    lappend values [expr {[tcl::mathop::+ {*}$numbers] / [llength $numbers]}]
+    lappend tables [list $index $values]
   }
-  expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+  return $tables
 }
-set tile_insertion [internal_latency [lindex [macro_libs $corner] 0]]
+
+proc table_at {table slew} {
+  lassign $table index values
+  if {[llength $values] == 1} { return [lindex $values 0] }
+  set slew [expr {min(max($slew, [lindex $index 0]), [lindex $index end])}]
+  for {set i 0} {$i < [llength $index] - 2 && $slew > [lindex $index $i+1]} {incr i} {}
+  set x0 [lindex $index $i]
+  set x1 [lindex $index $i+1]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values $i+1]
+  expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc tile_insertion {slew} {
+  lassign $::clock_tree_paths shortest longest
+  expr {([table_at $shortest $slew] + [table_at $longest $slew]) / 2.0}
+}
+set clock_tree_paths [read_clock_tree_paths [lindex [macro_libs $corner] 0]]
 
 # port registers: the flops and macros that a port reaches, or is reached
 # from, through combinational cells alone
@@ -178,7 +202,7 @@ foreach {name inst} $registers {
   }
   set latency [expr {($early + $late) / 2.0}]
   if {[[$inst getMaster] getName] eq "nlpt_tile"} {
-    set latency [expr {$latency + $tile_insertion}]
+    set latency [expr {$latency + [tile_insertion [get_property $pin slew_max_rise]]}]
   }
   dict lappend latencies $clock [list $latency $name]
 }
@@ -186,7 +210,7 @@ set tiles 0
 foreach {name inst} $registers {
   if {[[$inst getMaster] getName] eq "nlpt_tile"} { incr tiles }
 }
-puts "clock_latency $label: [dict size $registers] port registers behind $ports ports, $tiles of them tiles at [format %.1f $tile_insertion] ps inside"
+puts "clock_latency $label: [dict size $registers] port registers behind $ports ports, $tiles of them tiles, [format %.1f [tile_insertion 0]] ps inside a tile at a sharp edge"
 
 foreach clock [lsort [dict keys $latencies]] {
   set entries [lsort -real -index 0 [dict get $latencies $clock]]

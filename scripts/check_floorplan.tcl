@@ -470,7 +470,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
   set summary [format "chain %d: %d flops, %d inverters, tiles {%s}, clocks {%s}, ends at %s" \
-    $chain $length $inverters [join $chain_tiles { }] [join [dict keys $clocks] { }] $end]
+    $chain $length $inverters [string map {\\ {}} [join $chain_tiles { }]] [join [dict keys $clocks] { }] [string map {\\ {}} $end]]
   if {$end ne $output_name} {
     fail "chain $chain does not reach $output_name: $summary"
     continue
