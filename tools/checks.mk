@@ -193,19 +193,21 @@ fault-%: tests/faults/%.tcl
 
 # Every level from a clean checkout to GDS, signoff on the tile and then on
 # the top, and every own check. All of them run, and the target fails if any
-# of them failed.
-all_views := $(foreach level,nlpt_tile nlpt,$(views)/$(level)/layout/final.v \
-  $(foreach corner,SS TT FF,$(views)/$(level)/parasitics/$(corner).spef))
+# of them failed. The views are copied after each run, so that the top's
+# faults find the tile's of the same round.
+level_views = $(views)/$(1)/layout/final.v $(foreach corner,SS TT FF,$(views)/$(1)/parasitics/$(corner).spef)
 
 signoff:
 	$(MAKE) nlpt_tile nlpt_tile-final nlpt_tile-views
 	$(MAKE) nlpt nlpt-final nlpt-views
 	@status=0; \
 	signoff run signoff/nlpt_tile.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory refresh-views-nlpt_tile || status=1; \
 	signoff run signoff/nlpt.toml -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory refresh-views && $(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory refresh-views-nlpt || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status
 
-.PHONY: refresh-views
-refresh-views:
-	$(call refresh_views,$(all_views))
+.PHONY: refresh-views-nlpt_tile refresh-views-nlpt
+refresh-views-nlpt_tile refresh-views-nlpt: refresh-views-%:
+	$(call refresh_views,$(call level_views,$*))
