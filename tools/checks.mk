@@ -120,7 +120,7 @@ check-scan-shift:
 	@$(MAKE) --no-print-directory -k $(scan_checks)
 
 $(scan_checks): check-scan-shift-%: $(checks)/cells/asap7.v
-	@$(MAKE) --no-print-directory $(filter $(checks)/scan/%_latest.v,$(scan_netlists_$*))
+	$(if $(filter %_latest.v,$(scan_netlists_$*)),@$(MAKE) --no-print-directory $(filter %_latest.v,$(scan_netlists_$*)))
 	@mkdir -p $(checks)/scan
 	@python3 scripts/scan_chains.py --design $* --netlist $(call final_or_latest,$*) $(scan_tile_$*) \
 	  > $(checks)/scan/$*.args 2> $(checks)/scan/$*_chains.log; status=$$?; \
