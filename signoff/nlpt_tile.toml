@@ -1,4 +1,4 @@
-include = "signoff/nlpt_tile.limits.toml"
+include = ["signoff/nlpt_tile.limits.toml", "signoff/nlpt_tile.checks.toml"]
 design = "designs/nlpt_tile.json"
 
 [files]

@@ -8,6 +8,7 @@ if {[info exists ::env(PLATFORM_DIR)]} {
 
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set rc_file $platform_dir/setRC.tcl
+set rc_rules $platform_dir/rcx_patterns.rules
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
 set site asap7sc7p5t
 set row_height 0.270

@@ -163,10 +163,12 @@ proc report_stage {name} {
   }
 }
 
-# Extracted wires reach the timer only through a SPEF file.
-proc extract_wires {rules spef} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
+# Extraction by OpenROAD from a DEF of the routed design, which gives the
+# same parasitics as sign-off. The layout tool's own extraction read the
+# tile's inputs up to 10 ps apart from it. The timer reads the result as SPEF.
+proc extract_wires {def spef} {
+  exec env DESIGN=$::design DEF=$def SPEF=$spef \
+    openroad -no_splash -threads 1 -exit flow/common/extract.tcl >@ stdout 2>@ stderr
   read_spef $spef
 }
 

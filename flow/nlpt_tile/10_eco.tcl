@@ -12,7 +12,8 @@ unset_dont_use $scan_flops
 # The routed tile is timed on extracted wires. Each kind of miss is repaired
 # in place and only the changed nets are routed again, so a clean tile passes
 # through unchanged.
-extract_wires $rc_rules $build_dir/9_route.spef
+write_def $build_dir/9_route.def
+extract_wires $build_dir/9_route.def $build_dir/9_route.spef
 set misses [timing_misses]
 puts "eco: misses on the routed tile: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
 
@@ -33,7 +34,8 @@ if {[llength $misses]} {
   set_thread_count [expr {min([thread_count], $route_threads)}]
   detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
 
-  extract_wires $rc_rules $build_dir/10_eco.spef
+  write_def $build_dir/10_eco.def
+  extract_wires $build_dir/10_eco.def $build_dir/10_eco.spef
   set left [timing_misses]
   puts "eco: misses after the repair: [expr {[llength $left] ? [join $left {, }] : {none}}]"
 }

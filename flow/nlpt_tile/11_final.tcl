@@ -15,8 +15,6 @@ check_legal
 check_supplies
 check_routing final
 
-# The database and the DEF are written before the extraction, which drops
-# the router's patches.
 save_stage final 1
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
 
@@ -25,7 +23,7 @@ exec klayout -zz -r flow/common/stream.py -rd platform=$platform_dir -rd def=$bu
   -rd lefs=[concat $tech_lef [cell_lefs $flavours]] -rd gds=[cell_gds $flavours] >@ stdout 2>@ stderr
 
 # timing on extracted wires at SS and FF
-extract_wires $rc_rules $build_dir/final.spef
+extract_wires $build_dir/final.def $build_dir/final.spef
 check_constraints
 report_clock_tree final [dict keys $corners]
 report_stage final

@@ -94,7 +94,6 @@ set hold_margin 10
 # routing
 # The top routes beside the tile, so detailed routing takes at most 8 threads.
 set route_threads 8
-set rc_rules $platform_dir/rcx_patterns.rules
 
 # fill, in each flavour so that a gap takes that of its neighbours
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
