@@ -32,4 +32,7 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.na
 if empty:
     raise RuntimeError("%d cells have no layout, such as %s" % (len(empty), ", ".join(empty[:5])))
 
-layout.write(out)
+# without a time stamp, so that the same DEF streams to the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)

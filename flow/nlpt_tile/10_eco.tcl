@@ -33,6 +33,7 @@ if {[llength $misses]} {
   global_connect
   set_thread_count [expr {min([thread_count], $route_threads)}]
   detailed_route -output_drc $build_dir/reports/10_eco_drc.rpt -verbose 1
+  check_routing 10_eco
 
   write_def $build_dir/10_eco.def
   extract_wires $build_dir/10_eco.def $build_dir/10_eco.spef

@@ -30,8 +30,9 @@ report_stage 9_global_route
 # detailed route
 set_thread_count [expr {min([thread_count], $route_threads)}]
 detailed_route -output_drc $build_dir/reports/9_route_drc.rpt -verbose 1
-save_stage 9_route
 
+check_routing 9_route
 check_scan_chain $scan_input $scan_output
 check_supplies
 check_constraints
+save_stage 9_route

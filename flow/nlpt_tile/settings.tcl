@@ -10,6 +10,7 @@ set flavours {LVT RVT}
 # the kit's slowest sizes, flops without a scan twin, scan flops and clock
 # gates, which only the scan swap and the RTL may place
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
+# scan flops, which repair may size and swap once the tree is built
 set scan_flops {SDF*}
 
 # floorplan
@@ -68,10 +69,6 @@ set m5_strap {-width 0.216 -spacing 0.120 -pitch 5.400 -offset 1.000}
 # placement
 set place_density 0.65
 
-# timing model
-# the tile's clock insertion that the top's tree is balanced to
-set planned_insertion 130
-
 # clock tree
 # LVT buffers, with the clock gates taken from the RTL's x1 to LVT x4, which
 # saves about 25 ps of insertion. Leaves drive up to 64 registers at a slew
@@ -87,8 +84,8 @@ set clock_slew 60
 set clock_skew 30
 
 # timing repair after the tree, at SS and FF together
-# Hold inside the tile read 4 to 6 ps better alone than in flat timing of
-# the top, so hold is repaired to 10 ps.
+# Flat timing of a top can read hold inside a block 4 to 6 ps worse than the
+# block alone, so hold is repaired to 10 ps.
 set hold_margin 10
 
 # routing
