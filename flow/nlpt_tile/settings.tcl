@@ -85,8 +85,11 @@ set clock_skew 30
 
 # timing repair after the tree, at SS and FF together
 # Flat timing of a top can read hold inside a block 4 to 6 ps worse than the
-# block alone, so hold is repaired to 10 ps.
+# block alone, so hold is repaired to 10 ps. Detailed routing took about 6 ps
+# of the hold slack that the global routes gave, so the repair on them aims
+# at 14 ps.
 set hold_margin 10
+set route_hold_margin 14
 
 # routing
 # The top routes beside the tile, so detailed routing takes at most 8 threads.
