@@ -63,7 +63,7 @@ four instances see ``clk`` within a few tens of picoseconds of each other,
 because the neighbor powers cross between them in one cycle.
 
 ``rst_n`` and ``presetn`` are asynchronous, active low, and must each stay low
-for at least 15 ns. They are synchronized inside the macro, and the compute
+for at least 16 clk periods (15.232 ns). They are synchronized inside the macro, and the compute
 reset takes effect four clk edges after it is sampled. The macro ignores
 ``sym_in_valid`` while its compute domain is in reset, and answers no APB
 transfer while its APB domain is in reset.
