@@ -57,7 +57,7 @@
   "model": "model/nlpt_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/nlpt_tile/settings.tcl", "sdc": ["constraints/nlpt_tile_func.sdc", "constraints/nlpt_tile_shift.sdc"]},
+  "flow": {"config": "flow/nlpt_tile/settings.tcl", "sdc": ["constraints/nlpt_tile_func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }
