@@ -57,7 +57,7 @@
   "model": "model/nlpt_model.sv",
   "macros": ["fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/nlpt/settings.tcl", "sdc": ["constraints/nlpt_func.sdc"]},
   "goal": null,
   "lineage": {"kind": "own", "documents": []}
 }

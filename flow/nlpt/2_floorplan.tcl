@@ -18,13 +18,21 @@ set block [ord::get_db_block]
 set tile_master [$db findMaster nlpt_tile]
 set tile_width [microns [$tile_master getWidth]]
 set tile_height [microns [$tile_master getHeight]]
-set tile_x [expr {$core_margin + [snap [expr {$west_strip - $core_margin}] $site_width]}]
+
+# The macros' M4 and M5 pins lie on the top's tracks only if their origins
+# do, so tiles sit on a grid of the row height and the M4 pitch in y (2.16
+# um) and of the site and the M5 pitch in x (0.432 um). The channel comes
+# out near its planned width.
+set macro_grid_x [grid_of $site_width $m5_pitch]
+set macro_grid_y [grid_of $row_height $m4_pitch]
+set tile_x [snap $west_strip $macro_grid_x]
 set die_width [expr {$tile_x + [snap [expr {$tile_width + $east_strip}] $site_width]}]
-set tile_pitch [expr {$tile_height + $channel}]
-set column_y [expr {$core_margin + [snap [expr {$south_block - $core_margin}] $row_height]}]
+set tile_pitch [snap [expr {$tile_height + $channel}] $macro_grid_y]
+set channel [expr {$tile_pitch - $tile_height}]
+set column_y [snap $south_block $macro_grid_y]
 set die_height [expr {$column_y + [snap [expr {16 * $tile_height + 15 * $channel + $north_strip}] $row_height]}]
-puts [format "outline: die %.3f x %.3f um, tile %.3f x %.3f um, tile pitch %.3f um" \
-  $die_width $die_height $tile_width $tile_height $tile_pitch]
+puts [format "outline: die %.3f x %.3f um, tile %.3f x %.3f um, tile pitch %.3f um, channel %.3f um" \
+  $die_width $die_height $tile_width $tile_height $tile_pitch $channel]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -34,7 +42,7 @@ set_routing_layers -signal $signal_layers
 
 # tiles in one column, lane 0 north, on the row grid
 proc tile_y {lane} {
-  expr {$::column_y + [snap [expr {(15 - $lane) * $::tile_pitch}] $::row_height]}
+  expr {$::column_y + (15 - $lane) * $::tile_pitch}
 }
 dict for {lane inst} [tile_insts] {
   $inst setOrient R0
@@ -51,7 +59,7 @@ set sram_x [snap [expr {$tile_x - $sram_gap - $sram_width}] $site_width]
 dict for {index inst} [sram_insts] {
   set middle [expr {[tile_y [expr {2 * $index}]] - $channel / 2}]
   $inst setOrient R0
-  $inst setOrigin [ord::microns_to_dbu $sram_x] [ord::microns_to_dbu [snap [expr {$middle - $sram_height / 2}] $row_height]]
+  $inst setOrigin [ord::microns_to_dbu $sram_x] [ord::microns_to_dbu [snap [expr {$middle - $sram_height / 2}] $macro_grid_y]]
   $inst setPlacementStatus FIRM
 }
 

@@ -7,10 +7,16 @@ read_macros
 read_db $build_dir/6_scan_stitch.odb
 read_constraints $func_sdc
 free_top_scan_enable $scan_enable
+unset_dont_use $scan_flops
 
 # repair at the slow corner with ideal clocks, then legalize
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
+foreach driver $repeater_lines {
+  repeater_line $driver $repeater_cell $repeater_step
+}
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 global_connect

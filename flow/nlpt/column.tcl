@@ -5,6 +5,21 @@ proc read_macros {} {
   foreach lib [macro_libs SS] { read_liberty $lib }
 }
 
+# cells and macros at the slow and the fast corner, for the stages from the
+# clock tree on
+proc read_top_corners {} {
+  define_corners slow fast
+  read_lef $::tech_lef
+  foreach lef [cell_lefs $::flavours] { read_lef $lef }
+  foreach lef $::macro_lefs { read_lef $lef }
+  foreach {corner tag} {slow SS fast FF} {
+    foreach lib [concat [cell_libs $tag $::flavours] [macro_libs $tag]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $::dont_use
+}
+
 # tiles by lane, from the instance names g_lane[l].u_tile
 proc tile_insts {} {
   set tiles {}
@@ -50,6 +65,16 @@ proc snap {value grid} {
   expr {round($value / $grid) * $grid}
 }
 
+# the least common multiple of two lengths in um, on the database grid
+proc grid_of {first second} {
+  set a [ord::microns_to_dbu $first]
+  set b [ord::microns_to_dbu $second]
+  set x $a
+  set y $b
+  while {$y} { lassign [list $y [expr {$x % $y}]] x y }
+  microns [expr {$a / $x * $b}]
+}
+
 # Tile 0's chain input is zero by design and the tiles' scan inputs are tied
 # until the stitch. The constraint check reports such tied pins of the
 # tiles' models as a gap; a report line that counts exactly these pins, and
@@ -84,11 +109,159 @@ proc check_top_constraints {{open_pins {}}} {
   if {[llength $faults]} { error "the constraints leave gaps: [join $faults {; }]" }
 }
 
+# Extraction runs in OpenROAD on the routed DEF, as sign-off's does, and
+# reaches the timer through a SPEF file.
+proc extract_top_wires {def spef} {
+  exec env DEF=$def SPEF=$spef TILE_VIEWS=$::tile_views \
+    openroad -no_splash -threads 1 -exit flow/nlpt/extract.tcl >@ stdout 2>@ stderr
+  read_spef $spef
+}
+
+# Once the tree is built, the constraints time the design while they are
+# read. The FF libraries then warn of arcs that they lack (STA-1122), and
+# the tiles' models of the pins that the top ties (STA-3792, STA-3793). None
+# of these is a fault of the constraints, and every other warning stops the
+# stage as before.
+proc read_top_constraints {sdc} {
+  tee -variable log [list read_sdc $sdc]
+  set log [regsub -all -line {^.*STA-(1122|3792|3793).*$} $log {}]
+  if {[regexp -nocase -line {^\[?(warning|error)} $log]} {
+    error "$sdc was not read cleanly, see the messages above"
+  }
+  source $::rc_file
+}
+
+# Inputs that nothing reads (the APB address's byte bits and the write data
+# above CONTROL) count as unconstrained endpoints once their delays name a
+# reference pin. As patterns for check_top_constraints.
+proc unread_inputs {} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} {
+      lappend names [string map {[ \\[ ] \\]} [$bterm getName]]
+    }
+  }
+  return $names
+}
+
 # The layout times the scan enable as a plain input, on clk as the function
 # mode's constraints give it. Its loads on pclk would then be timed across
 # the two unrelated clocks, so the layout leaves them out. The tester moves
-# the enable only while both clocks stand still.
+# the enable only while both clocks stand still, so its wire down the column
+# to the tiles (about 700 ps at SS) gets four clk periods.
 proc free_top_scan_enable {port} {
   free_scan_enable $port
   set_false_path -from [get_ports $port] -to [get_clocks pclk]
+  set_multicycle_path -setup 4 -from [get_ports $port]
+  set_multicycle_path -hold 3 -from [get_ports $port]
+}
+
+# Long nets that fan out up the column, such as the reset tree's root, get a
+# line of repeaters up the column instead of the daisy chains that repair
+# builds for them, and keep it: every load hangs on the repeater nearest it
+# in y, and the nets are marked so that later repairs leave them.
+proc repeater_line {inst_pattern master step} {
+  set block [ord::get_db_block]
+  set found [lmap inst [$block getInsts] { expr {[string match $inst_pattern [string map {\\ {}} [$inst getName]]] ? $inst : [continue]} }]
+  if {[llength $found] != 1} { error "[llength $found] cells match $inst_pattern" }
+  set driver [lindex $found 0]
+  set net [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]} }] 0] getNet]
+
+  # loads under the net's buffers, through a lone inverter (the register's
+# scan output may load the same net)
+  while 1 {
+    set loads [strip_buffers $net]
+    set inverters [lmap iterm $loads { expr {[regexp {^INV} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]} }]
+    if {[llength $inverters] != 1} break
+    set inst [[lindex $inverters 0] getInst]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+  }
+
+  set source [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set box [$source getBBox]
+  set x0 [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y0 [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set xs [lsort -real [lmap iterm $loads { lindex [load_place $iterm] 0 }]]
+  set x [lindex $xs [expr {[llength $xs] / 2}]]
+  set top [tcl::mathfunc::max {*}[lmap iterm $loads { lindex [load_place $iterm] 1 }]]
+
+  # repeaters every step um from the driver to the last load, in channels
+  set stops [list [list $y0 $net]]
+  set count 0
+  for {set y [expr {$y0 + $step}]} {$y < $top} {set y [expr {$y + $step}]} {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$driver getName]_repeater_$count]
+    set row_y [channel_row [expr {min($y, $top)}]]
+    $cell setLocation [ord::microns_to_dbu [expr {round($x / $::site_width) * $::site_width}]] [ord::microns_to_dbu $row_y]
+    $cell setPlacementStatus PLACED
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} { $iterm connect [lindex $stops end 1] }
+    }
+    set next [odb::dbNet_create $block [$driver getName]_line_$count]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $next }
+    }
+    lappend stops [list $row_y $next]
+    incr count
+  }
+  foreach iterm $loads {
+    set y [lindex [load_place $iterm] 1]
+    set best [lindex $stops 0 1]
+    set best_distance inf
+    foreach stop $stops {
+      if {abs([lindex $stop 0] - $y) < $best_distance} {
+        set best [lindex $stop 1]
+        set best_distance [expr {abs([lindex $stop 0] - $y)}]
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+  }
+  foreach stop $stops { [lindex $stop 1] setDoNotTouch 1 }
+  puts [format "repeater line from %s: %d repeaters for %d loads up to %.0f um" [$driver getName] $count [llength $loads] $top]
+}
+
+# Takes the buffers off a net's tree, hanging their loads on the net, and
+# returns the loads.
+proc strip_buffers {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend loads $iterm
+      continue
+    }
+    set output {}
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} { set output [$term getNet] }
+    }
+    set below [strip_buffers $output]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    foreach load $below {
+      $load connect $net
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+proc load_place {iterm} {
+  set box [$iterm getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the bottom of a row in the channel or strip nearest y, off the tiles
+proc channel_row {y} {
+  set block [ord::get_db_block]
+  set best ""
+  foreach row [$block getRows] {
+    set row_y [microns [[$row getBBox] yMin]]
+    if {$best eq "" || abs($row_y - $y) < abs($best - $y)} { set best $row_y }
+  }
+  return $best
 }

@@ -7,6 +7,8 @@ set shift_sdc constraints/nlpt_shift.sdc
 # cells, as in the tile
 set flavours {LVT RVT}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
+# scan flops that repair may size once they are placed
+set scan_flops {SDF*}
 
 # macros: the tile's placed abstract and the kit's register file
 set tile_views $::env(TILE_VIEWS)
@@ -21,6 +23,8 @@ set east_strip 8.0
 set north_strip 6.0
 set south_block 35.0
 set channel 5.4
+set m4_pitch 0.048
+set m5_pitch 0.048
 set core_margin 0.540
 set sram_gap 2.0
 set macro_halo_x 1.08
@@ -51,6 +55,65 @@ set sram_grid_halo 0.5
 
 # placement
 set place_density 0.55
+
+# the reset tree's root, whose level-1 registers lie up the whole column
+set repeater_lines {compute_reset_root*}
+set repeater_cell BUFx12f_ASAP7_75t_L
+set repeater_step 80.0
+
+# port registers by interface, for the clock latency reports
+set interfaces {
+  symbols_in   {sym_in_*}
+  symbols_out  {sym_out_*}
+  north_powers {north_pwr_*}
+  south_powers {south_pwr_*}
+  apb          {apb_*}
+}
+
+# clock tree
+# LVT trunk and spine on M6 and M7, a repeater every trunk_step um of trunk
+set trunk_cell_clock BUFx16f_ASAP7_75t_L
+set spine_cell_clock BUFx24_ASAP7_75t_L
+set trunk_step 150.0
+set trunk_rise 2.0
+set trunk_layers {M6 M7}
+# taps, their sizes and delay cells for the rows, and the trees below them
+set tap_cell_clock BUFx12f_ASAP7_75t_L
+set tap_cells_clock {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set row_delay_cell BUFx4_ASAP7_75t_L
+set row_delay_limit 3
+set tree_cells_clock {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_slew 40
+set clock_skew 20
+# drivers of the tiles' and register files' clock pins, and how many nets
+# above a tap (or, for the register files, above the nearest register) they
+# and the clock gates may hang on
+set tile_drivers_clock {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set sram_drivers_clock {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set sram_driver_offset 1.5
+set tile_reach 1
+set gate_reach 3
+set sram_reach 0
+# The port registers aim at the middle of their 450 to 590 ps window at SS.
+# Delay cells after the clock pins bring clk there and pclk to clk's mean.
+set clock_latency_target 520
+set clock_delay_cell BUFx12f_ASAP7_75t_L
+set clock_delay_step 25
+set clock_delay_limit 8
+set pclk_delay_cell BUFx4_ASAP7_75t_L
+set pclk_delay_step 25
+set pclk_delay_limit 40
+# Wires while the tree is built, in kilohm and fF per um, as the routed
+# top's extraction gave its clock nets; the platform's values gave the taps
+# 100 ps later. Repairs after the tree estimate clock wires on M5.
+set clock_wire_rc {0.012 0.12}
+set clock_estimate_layer M5
+set hold_margin 10
+
+# routing, fill and extraction
+set route_threads 8
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set rc_rules $platform_dir/rcx_patterns.rules
 
 # Registers placed by lane: the first pattern that a register's name matches
 # gives its box, with the lane taken from the bit index where the box has one.

@@ -1,0 +1,44 @@
+source flow/common/stage.tcl
+source flow/nlpt/settings.tcl
+source flow/nlpt/column.tcl
+source flow/nlpt/clock.tcl
+
+read_top_corners
+read_db $build_dir/12_eco.odb
+set ::clock_tree_built 1
+read_top_constraints $func_sdc
+free_top_scan_enable $scan_enable
+set_propagated_clock [all_clocks]
+
+# fill, every gap of every row
+filler_placement $fill_cells
+global_connect
+check_legal
+check_supplies
+check_routing final
+
+# The database and the DEF are written before the extraction, which drops
+# the router's patches.
+save_stage final 1
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/final.v
+
+# GDS by KLayout: the kit's cells and the tile as instances, the register
+# files as black boxes
+exec klayout -zz -r flow/nlpt/stream.py -rd platform=$platform_dir -rd def=$build_dir/final.def \
+  -rd out=$build_dir/final.gds -rd lefs=[concat $tech_lef [cell_lefs $flavours] $macro_lefs] \
+  -rd gds=[concat [cell_gds $flavours] $::env(TILE_GDS)] -rd empty=fakeregfile_64x64 >@ stdout 2>@ stderr
+
+# timing on the extracted wires at SS and FF
+extract_top_wires $build_dir/final.def $build_dir/final.spef
+check_top_constraints [unread_inputs]
+report_top_latency $build_dir/reports/final_clock_latency.txt $interfaces [clock_taps]
+report_stage final
+set file $build_dir/reports/final_summary.txt
+file delete $file
+foreach corner {slow fast} {
+  tee -append -file $file [list puts [format "%s: setup slack %.2f, tns %.2f, hold slack %.2f, tns %.2f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]]
+}
+tee -append -file $file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -append -file $file {report_wire_length -summary}
