@@ -13,4 +13,5 @@ read_def $::env(DEF)
 # the supply mesh would hide the cells
 save_image -resolution $::env(WIDTH_UM_PER_PIXEL) \
   -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Misc/Instances/Names} false} \
   $::env(IMAGE)
