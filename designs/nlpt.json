@@ -55,7 +55,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/nlpt_model.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": ["fakeregfile_64x64", "nlpt_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/nlpt/settings.tcl", "sdc": ["constraints/nlpt_func.sdc"]},
   "goal": null,
