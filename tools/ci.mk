@@ -1,5 +1,6 @@
 # continuous integration: function and mutants, the tile through detailed
-# placement, equivalence of its netlists with the RTL, early sign-off of both
+# placement (and on to its views, which the top's placement and early run
+# read), equivalence of its netlists with the RTL, early sign-off of both
 # levels and the floorplan check; `make ci` ends with a count of the steps
 
 GATESYN ?= gatesyn
@@ -36,7 +37,7 @@ ci-tile-early: ci-tile-layout
 	signoff run signoff/nlpt_tile.toml --early build/nlpt_tile/placed.def --out $(ci)/nlpt_tile.early -j $(CI_THREADS)
 
 ci-top-layout:
-	$(MAKE) --no-print-directory nlpt-detail_place
+	$(MAKE) --no-print-directory nlpt_tile-views nlpt-detail_place
 
 ci-top-early: ci-top-layout
 	signoff run signoff/nlpt.toml --early build/nlpt/placed.def --out $(ci)/nlpt.early -j $(CI_THREADS)
