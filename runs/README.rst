@@ -1,0 +1,91 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slacks are at
+SS for setup and at FF for hold unless the stage had ideal clocks, area is
+the die's. Overflow is global routing's, DRC the router's violations, or the
+sign-off deck's markers in rules that stock blocks do not break.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area um2
+   * - 01
+     - nlpt_tile
+     - f7b6bf0
+     - synthesis, N = 8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,127 (cells)
+   * - 02
+     - nlpt_tile
+     - 980787a
+     - detailed placement
+     - +18.5
+     - 0
+     - -13.0 (ideal)
+     - 0 (trial)
+     - n/a
+     - 4,493
+   * - 03
+     - nlpt
+     - 9b510d3
+     - detailed placement
+     - +55.2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 104,428
+   * - 04
+     - nlpt_tile
+     - 1fd8c29
+     - routed, GDS
+     - +2.2
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 4,455
+   * - 05
+     - nlpt_tile
+     - 0d84da1
+     - whole sign-off, OPEN
+     - +11.5
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 4,455
+   * - 06
+     - nlpt
+     - 46b7298
+     - routed, GDS
+     - +62.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 109,253
+   * - 07
+     - nlpt
+     - 9765eb5
+     - whole sign-off, FAIL
+     - pass
+     - 0
+     - pass
+     - 0
+     - 642
+     - 109,253
