@@ -48,7 +48,7 @@ sign-off deck's markers in rules that stock blocks do not break.
      - n/a
      - n/a
      - n/a
-     - 104,428
+     - 104,426
    * - 04
      - nlpt_tile
      - 1fd8c29
