@@ -11,10 +11,18 @@ free_top_scan_enable $scan_enable
 unset_dont_use $scan_flops
 set_propagated_clock [all_clocks]
 
-# global route; the congestion report is written whether or not it overflows
+# Global route. The congestion map of each round of its overflow removal
+# goes to 10_congestion-ROUND.rpt, so that the first one shows where the
+# demand crowds even when the last has no overflow.
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
-tee -file $build_dir/reports/10_congestion.txt \
-  [list global_route -congestion_report_file $build_dir/reports/10_congestion.rpt -verbose]
+foreach file [glob -nocomplain $build_dir/reports/10_congestion*.rpt] { file delete $file }
+tee -file $build_dir/reports/10_congestion.txt [list global_route -verbose \
+  -congestion_report_file $build_dir/reports/10_congestion.rpt -congestion_report_iter_step 1]
+# The rounds' maps also stay in the database as markers, which the routing
+# checks would count as violations: they go once written.
+foreach category [[ord::get_db_block] getMarkerCategories] {
+  if {[string match "Global route*" [$category getName]]} { odb::dbMarkerCategory_destroy $category }
+}
 estimate_parasitics -global_routing
 report_stage 10_global_route_unrepaired
 

@@ -169,7 +169,10 @@ dict for {lane tile} $tiles {
   dict lappend members [expr {$lane / 2}] [list [$tile findITerm scan_in] [$tile findITerm scan_out] {}]
 }
 
-# takes a pin off its net, and removes a tie cell or net left without readers
+# Takes a pin off its net. A net left without readers goes, with the tie
+# cells and buffers that drove it only for that pin (a scan output that the
+# RTL tied low reaches its port through a buffer, which would else keep
+# driving a net of the port's name).
 proc detach {term} {
   set net [$term getNet]
   if {$net eq "NULL"} return
@@ -182,7 +185,13 @@ proc detach {term} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[regexp {^BUF} $master]} {
+      detach [$inst findITerm A]
+      odb::dbInst_destroy $inst
+    }
   }
   if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
 }

@@ -10,6 +10,7 @@ free_top_scan_enable $scan_enable
 unset_dont_use $scan_flops
 
 # repair at the slow corner with ideal clocks, then legalize
+buffer_logic_ports $port_buffer_cell {clk pclk}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

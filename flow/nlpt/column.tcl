@@ -265,3 +265,28 @@ proc channel_row {y} {
   }
   return $best
 }
+
+# A buffer at each input port that reaches logic other than a register or a
+# buffer, and at each output port that such logic drives, so that every port
+# that switches meets a buffer first.
+proc buffer_logic_ports {master skip} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $skip} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getMaster]
+      if {[$cell isSequential] || [$cell isBlock] || [regexp {^BUF} [$cell getName]]} continue
+      if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} { set logic 1 }
+    }
+    if {!$logic} continue
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $master \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+    incr count
+  }
+  puts "port buffers: $count"
+}

@@ -47,14 +47,26 @@ set bump_column 22.5
 set bump_row 25.0
 set bump_point_pitch 6.0
 set rail_width 0.018
+# Three straps 1.6 um wide under each bump's row or column, one under each
+# column or row of its bump points
 set mesh_width 1.6
+set mesh_offsets {-6 0 6}
+# M8 straps between the bump rows' groups, by net and offset from a bump
+# row, so that every register file lies under both nets
+set mesh_fill {VDD 10.0 VSS 15.0 VSS 35.0 VDD 40.0}
+set fill_width 1.6
+set stack_rows 4
 set m5_strap {-width 0.120 -spacing 2.580 -pitch 5.400 -offset 0.300}
-set sram_m5_strap {-width 0.120 -spacing 0.960 -pitch 2.160 -offset 1.200}
+# wide M5 straps over the register files, whose 1.8 mW each would else drop
+# 6% on the way from their M4 rails to the M8 mesh
+set sram_m5_strap {-width 0.504 -spacing 0.576 -pitch 2.160 -offset 1.200}
 set tile_grid_halo 0.3
 set sram_grid_halo 0.5
 
 # placement
 set place_density 0.55
+
+set port_buffer_cell BUFx2_ASAP7_75t_L
 
 # the reset tree's root, whose level-1 registers lie up the whole column
 set repeater_lines {compute_reset_root*}
