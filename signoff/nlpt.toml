@@ -26,13 +26,24 @@ name = "shift"
 sdc = ["constraints/nlpt_shift.sdc"]
 
 # The flops become scan flops and are stitched into nine chains in the
-# layout. The RTL declares the scan ports, leaves scan_in unread and ties
-# scan_out low.
+# layout, through the tiles' own chains. The RTL declares the scan ports,
+# leaves scan_in unread and ties scan_out and the tiles' scan_in low.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "nlpt_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the chains are added after synthesis"
+
+# The APB address's byte bits are ignored, and CONTROL has no bits 3 to 1
+# or above 12 (interface, APB).
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]",
+         "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]",
+         "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+         "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+         "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB address bits 1:0 and the write data bits that CONTROL does not hold are read by nothing"
 
 # Each reset enters its own domain and the other through two-flop
 # synchronizers (specification, Resets).
@@ -41,14 +52,6 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronized by two flops in both domains"
-
-# In scan shift every synchronizer flop takes its chain's input, and the
-# tester holds both resets inactive.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan shift: the synchronizers shift their chains and the resets are held inactive"
 
 # The configuration handshake: the request toggle and its acknowledge cross
 # through two-flop synchronizers, and CONTROL, the tap index and the hold
