@@ -89,3 +89,13 @@ sign-off deck's markers in rules that stock blocks do not break.
      - 0
      - 642
      - 109,253
+   * - 09
+     - nlpt
+     - e99badb
+     - whole sign-off, FAIL
+     - +64.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 108,531

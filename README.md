@@ -18,32 +18,41 @@ are in `doc/`. The tools and which one runs each step are in
 
 ## Targets and results
 
-The design is **not signed off**. The tile's whole sign-off run is OPEN
-(every check passes but the control mutants and the record row, both listed
-in `signoff/pending`); the top's first whole run failed on the items that
-run 07 lists. Figures come from the runs named, at the commit given.
+The design is **not signed off**. The tile's whole sign-off run is OPEN:
+every check passes but the draw of control mutants and the record row, both
+listed in `signoff/pending`. The top's latest whole run (run 09) passes 27
+checks, timing included, and fails on static IR drop, on a planted fault
+that read the previous layout's views, and on the record row. The RTL is
+frozen at commit fb697b1. Figures come from the runs named (`runs/`).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | compute clock at SS, tile | 952 ps | setup +10.8 ps, TNS 0 (sign-off) | 05, ed864a9 |
-| compute clock at SS, top | 952 ps | setup met in sign-off | 07, 9765eb5 |
-| hold at FF, tile / top | met | +9.9 ps / met in sign-off | 05, ed864a9 / 07 |
-| throughput | 16 symbols per cycle | 16.0 (bench workload) | CI, 9358287 |
-| tap-update loop | at most 36 cycles | 29 | CI, 9358287 |
-| port-register clock latency at SS | 450 to 590 ps | 475 to 538 ps (clk), 525 to 529 ps (pclk) | own check on 07's layout |
-| port-register skew | at most 100 ps | 63 ps (clk), 4.6 ps (pclk) | own check on 07's layout |
-| distance from the port mean (design target) | 30 ps | up to 40.1 ps at SS, open | own check on 07's layout |
+| compute clock at SS, top | 952 ps | setup +64.6 ps, TNS 0 (sign-off) | 09, e99badb |
+| hold at FF, tile / top | met | +9.9 ps / +8.4 ps (sign-off) | 05 / 09 |
+| flat timing across both levels | met | setup +22.1 ps at SS, hold +8.3 ps at FF | own check on run 07's layout |
+| throughput | 16 symbols per cycle | 16.0 (bench workload) | CI, e99badb |
+| tap-update loop | at most 36 cycles | 29 | CI, e99badb |
+| port-register clock latency at SS | 450 to 590 ps | 513 to 558 ps (clk), 525 to 530 ps (pclk) | own check on 09's layout |
+| port-register skew | at most 100 ps | 45 ps (clk), 4.8 ps (pclk) at SS | own check on 09's layout |
+| distance from the port mean (design target) | 30 ps | 26.1 ps at SS, 12.0 ps at FF | own check on 09's layout |
 | tile utilization | 58% | 57.6% at floorplan, 61.3% placed | 04, 1fd8c29 |
-| channels between tiles | at most 10 um | 5.4 um | own floorplan check |
-| outline | about 1:4 | 165.0 x 662.0 um (1:4.0) | 06, 46b7298 |
+| channels between tiles | at most 10 um | 5.13 um | 09 |
+| outline | about 1:4 | 165.1 x 657.5 um (1:4.0) | 09 |
 | layers | tile M1 to M5, top M1 to M7, M8/M9 power | as stated | own floorplan check, sign-off routing |
-| static IR drop, tile | 0.5% | 0.21% | 05, 0d84da1 |
-| static IR drop, top | 2.0% | 35.9% VDD, 91.2% VSS, open | 07, 9765eb5 |
+| static IR drop, tile | 0.5% | 0.26% | 05, ed864a9 |
+| static IR drop, top | 2.0% | 4.47% VDD, 5.23% VSS, **open** | 09, e99badb |
 | SLVT share | at most 28% | 0% | own check |
-| timing models against the routed tile | 5 ps or 3% | within the bar at SS, TT, FF | own check |
-| DRC, tile / top | no rule beyond a stock block's | 0 / 642 markers (M6.W.2), open | 05 / 07 |
-| LVS, tile / top | clean | clean / clean | 05 / 07 |
-| cells, tile / top's own | about 27,000 / 17,000 planned | 16,330 / 21,847 at synthesis | 01 |
+| timing models against the routed tile | 5 ps or 3% | within the bar at SS, TT and FF | own check |
+| DRC, tile / top | no rule beyond a stock block's | 0 / 0 | 05 / 09 |
+| LVS, tile / top | clean | clean / clean | 05 / 09 |
+| cells, tile / top's own | about 27,000 / 17,000 planned | 16,330 / 21,726 at synthesis | 01, 09 |
+
+The top's IR drop is the main open target: the macro draws 266 mW on
+0.109 mm2 (2.4 W/mm2), above the 1.1 to 1.5 W/mm2 for which the bump map was
+sized, so the drop is limited by the bump pitch and the thin M8 and M9; two
+attempts are recorded in runs 07 and 09. No `runs/signoff.csv` row has been
+recorded yet, so the record check is open at both levels.
 
 Open items are in `signoff/pending`, each with its figure.
 
