@@ -15,6 +15,9 @@ ci_steps := ci-function ci-tile-function ci-tile-layout ci-tile-equivalence \
 
 ci:
 	@mkdir -p $(ci)
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY); do \
+	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
+	done
 	@passed=0; failed=0; \
 	for step in $(ci_steps); do \
 	  echo "== $$step"; \
