@@ -71,13 +71,17 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] 952
 # an asynchronous input has no hold requirement
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# The request toggle crosses into a two-flop synchronizer in each direction,
-# so only its wire to the first stage is bounded.
-set handshake_toggles [get_cells {u_apb_regs.req* u_config_sync.req_seen*}]
-set handshake_firsts [get_cells {u_config_sync.u_req_sync.meta* u_apb_regs.u_ack_sync.meta*}]
-set_max_delay -ignore_clock_latency -from $handshake_toggles -to $handshake_firsts 952
-# the toggles come from the other clock, which has no phase to this one
-set_false_path -hold -from $handshake_toggles -to $handshake_firsts
+# The request toggle (pclk) and its acknowledge (clk) each cross into a
+# two-flop synchronizer, so only the wire to the first stage is bounded.
+set request_toggle [get_cells u_apb_regs.req*]
+set request_first [get_cells u_config_sync.u_req_sync.meta*]
+set acknowledge_toggle [get_cells u_config_sync.req_seen*]
+set acknowledge_first [get_cells u_apb_regs.u_ack_sync.meta*]
+set_max_delay -ignore_clock_latency -from $request_toggle -to $request_first 952
+set_max_delay -ignore_clock_latency -from $acknowledge_toggle -to $acknowledge_first 952
+# each toggle comes from the other clock, which has no phase to this one
+set_false_path -hold -from $request_toggle -to $request_first
+set_false_path -hold -from $acknowledge_toggle -to $acknowledge_first
 
 # CONTROL and the tap index are held while a request is open, and the clk
 # side takes them two clk edges after the toggle has arrived
