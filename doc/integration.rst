@@ -219,9 +219,10 @@ Supply and bumps
 ----------------
 
 Both nets land on M9. The abstract gives 26 M9 straps of VDD and 26 of VSS as
-pins, 2 um wide, alternating, each net every 6.25 um, running the height of
-the die and ending 0.531 um inside the north and south edges. M8 carries a
-mesh of both nets below them, which the chip does not reach.
+pins, 2 um wide, alternating, each net every 6.25 um, running the full
+height of the die to the north and south edges, so that the straps of
+abutted instances join. M8 carries a mesh of both nets below them, which the
+chip does not reach.
 
 The bump map has bumps of 16 um on a 50 um pitch in x and y, in columns at
 22.5, 72.5 and 122.5 um from the die's west edge and rows from 25 um above
@@ -286,9 +287,6 @@ estimates:
 Open
 ----
 
-* The M9 straps end 0.531 um inside each edge, so those of abutted instances
-  line up but do not touch, 1.062 um apart. Each instance is fed by its own
-  bumps.
 * The integration constraints name reference registers of this layout.
 * The models were not read by another timer, and the neighbour-power paths
   were not timed at TT or for hold at SS.

@@ -22,13 +22,15 @@ add_pdn_stripe -grid core -layer M5 {*}$m5_strap
 
 # M8 and M9 mesh. The bumps land on M9, so the M9 straps are set off by a
 # quarter pitch from the bump columns, which puts three straps of each net
-# under every pad.
+# under every pad. The M9 straps run to the north and south edges, where
+# they meet those of the abutted instances.
 set block [ord::get_db_block]
 set core_x [microns [[$block getCoreArea] xMin]]
 set core_y [microns [[$block getCoreArea] yMin]]
 add_pdn_stripe -grid core -layer M9 -width $mesh_width \
   -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -pitch $mesh_pitch \
-  -offset [expr {fmod($bump_column - $mesh_pitch / 4 - $core_x, $mesh_pitch)}] -nets {VDD VSS}
+  -offset [expr {fmod($bump_column - $mesh_pitch / 4 - $core_x, $mesh_pitch)}] -nets {VDD VSS} \
+  -extend_to_boundary
 
 # The channels between tiles are fed only from above, so the M8 straps
 # follow the tile pitch: each channel lies centred between a VDD and a VSS
