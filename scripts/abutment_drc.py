@@ -15,6 +15,8 @@ METALS = {50: "M5", 60: "M6", 70: "M7", 80: "M8", 90: "M9"}
 PIN_LAYERS = {(50, 0): "M5", (40, 0): "M4"}
 STRAP_WIDTH = 0.1
 STRAP_REACH = 2.0
+# the chip joins the instances' supplies on these layers, so their straps must touch
+JOINED_LAYERS = {"M9"}
 
 
 class AbutmentError(Exception):
@@ -184,6 +186,7 @@ def main():
         upper = edge_shapes(top, source, {(number, 0): name for number, name in METALS.items()},
                             db.Box(0, 0, die.right, reach_edge), False)
         faults = []
+        seen = set()
         for layer in METALS.values():
             wide_lower = [box for box in lower.get(layer, []) if min(box.width(), box.height()) * unit >= STRAP_WIDTH]
             wide_upper = [box for box in upper.get(layer, []) if min(box.width(), box.height()) * unit >= STRAP_WIDTH]
@@ -194,6 +197,7 @@ def main():
             along_upper = [box.bottom for box in wide_upper if box.height() < box.width()]
             if not (runs_lower or runs_upper or along_lower or along_upper):
                 continue
+            seen.add(layer)
             met = set(runs_lower) & set(runs_upper)
             gaps = sorted({(runs_lower[key] + runs_upper[key]) * unit for key in met})
             line = f"abutment straps: {layer}: {len(runs_lower)} from the south copy and {len(runs_upper)} from the north copy run into the edge, {len(met)} line up in x"
@@ -205,6 +209,10 @@ def main():
             print(line)
             if len(met) != len(runs_lower) or len(met) != len(runs_upper):
                 faults.append(f"{layer}: {len(runs_lower) + len(runs_upper) - 2 * len(met)} straps meet none of the other copy")
+            if layer in JOINED_LAYERS and (not met or gaps[-1] > 0):
+                faults.append(f"{layer}: the straps of the two copies do not touch across the edge")
+        for layer in sorted(JOINED_LAYERS - seen):
+            faults.append(f"{layer}: no strap runs into the edge")
         verdicts["straps"] = "; ".join(faults)
 
         # pins that touch the shared edge, named from the abstract
