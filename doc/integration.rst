@@ -146,16 +146,16 @@ used and are left open.
 Both ends of a pair are registers inside the macros, clocked at T0+3 on the
 sending side and T0+4 on the receiving side. Timed on the macro's own models,
 two abutted instances on one ``clk`` of 952 ps with their pins joined by no
-wire have these slacks (run 11):
+wire have these slacks (run 15):
 
 ===========================  ==============  ==============
 direction                    setup, SS       hold, FF
 ===========================  ==============  ==============
-north to south               +363.2 ps       +188.3 ps
-south to north               +343.8 ps       +197.9 ps
+north to south               +317.4 ps       +173.1 ps
+south to north               +312.7 ps       +175.7 ps
 ===========================  ==============  ==============
 
-The two sides together take 578.2 ps of the cycle at most, against the 760 ps
+The two sides together take 609.3 ps of the cycle at most, against the 760 ps
 that the budgets of 380 ps allow.
 
 Ring closure at the ends of the stack
@@ -212,7 +212,7 @@ arrival plus the port registers' mean latency, 532.0 ps at SS and 345.4 ps
 at FF, and any offset from that comes out of the budgets above. Between
 abutted instances, a difference in ``clk`` arrival at their pins moves the
 neighbour-power paths. It must stay below the smallest slack in the table of
-the previous section, 188.3 ps by the models with no chip wire, and should be
+the previous section, 173.1 ps by the models with no chip wire, and should be
 kept to a few tens of picoseconds so that the chip's own uncertainty fits.
 
 Supply and bumps

@@ -169,3 +169,13 @@ sign-off deck's markers in rules that stock blocks do not break.
      - 1
      - 0
      - 108,531
+   * - 15
+     - two nlpt
+     - 86b8555
+     - M9 straps to the edges; abutment DRC, straps and neighbour-power timing
+     - +312.7
+     - n/a
+     - +173.1
+     - n/a
+     - 0 new
+     - n/a
