@@ -4,8 +4,8 @@ nlpt,bench_tap_loop_cycles,29
 nlpt,cell_area_um2,5695.84
 nlpt,core_area_um2,107643
 nlpt,die_area_um2,108531
-nlpt,excepted_endpoints,760
-nlpt,exceptions,18
+nlpt,excepted_endpoints,756
+nlpt,exceptions,22
 nlpt,hold_slack_ns,0.009744
 nlpt,max_delays_ns,0.952
 nlpt,period_ns,0.952
