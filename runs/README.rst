@@ -179,3 +179,23 @@ sign-off deck's markers in rules that stock blocks do not break.
      - n/a
      - 0 new
      - n/a
+   * - 16
+     - nlpt_tile
+     - 86b8555
+     - make signoff --release, clean checkout, PASS
+     - +10.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 4,455
+   * - 16
+     - nlpt
+     - 86b8555
+     - make signoff --release, clean checkout, FAIL (record)
+     - +49.8
+     - 0
+     - +9.7
+     - 1
+     - 0
+     - 108,531
