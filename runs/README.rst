@@ -199,3 +199,23 @@ sign-off deck's markers in rules that stock blocks do not break.
      - 1
      - 0
      - 108,531
+   * - 17
+     - nlpt_tile
+     - 20a28fe
+     - make signoff --release, clean checkout, PASS (release 1.0)
+     - +10.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 4,455
+   * - 17
+     - nlpt
+     - 20a28fe
+     - make signoff --release, clean checkout, PASS (release 1.0)
+     - +49.8
+     - 0
+     - +9.7
+     - 1
+     - 0
+     - 108,531
