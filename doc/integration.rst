@@ -191,7 +191,7 @@ Clocks
 ``clk`` and ``pclk`` enter at the southwest corner. Inside the macro each
 runs on its own balanced tree, and the models give its latency as clock tree
 paths, from an ideal edge at the pin to the earliest and latest register
-(layout of commit 377db09, run 14):
+(release 1.0, commit 20a28fe, run 17):
 
 =======  ================  ================  ====================
 corner   ``clk`` ps        ``pclk`` ps       ``clk`` min. period
@@ -235,8 +235,8 @@ uniform grid across the stack.
 
 The static IR-drop limit is 2.5% of the supply, 0.5% inside the tile and
 2.0% in the macro down to the tiles' pins. Sign-off's IR check on the
-layout of run 14 gives 1.57% on VDD and 1.80% on VSS, with 1.8 mW for each
-register file.
+layout of release 1.0 (run 17) gives 1.58% on VDD and 1.80% on VSS, with
+1.8 mW for each register file.
 
 Resets
 ------

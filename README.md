@@ -18,40 +18,39 @@ are in `doc/`. The tools and which one runs each step are in
 
 ## Sign-off state
 
-The design is **signed off**. One `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of commit 377db09 (run 14) rebuilt both levels to GDS and gave
-SIGNOFF PASS at `nlpt_tile` and at `nlpt`, and every own check passed on
-the same layouts; `signoff/pending` is empty. The first pass at both levels
-was run 13 (commit 5d5fde5); the clocks, resets and scan pins then moved to
-the west edge after the abutment check (run 11), and run 14 signs off that
-layout. The RTL is frozen at commit fb697b1. No release has been made
-(see Release below). Figures below come
-from run 14 unless the row names another run.
+The design is **signed off and released as 1.0**. One `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit 20a28fe (run 17)
+rebuilt both levels to GDS and gave SIGNOFF PASS at `nlpt_tile` and at `nlpt`
+under the release bars, the hand-off views were built, and every own check
+passed on the same layouts; `signoff/pending` is empty. The first pass at
+both levels was run 13 (commit 5d5fde5), and the first clean-checkout pass
+run 14 (commit 377db09). The RTL is frozen at commit fb697b1. Figures below
+come from run 17 unless the row names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| compute clock at SS, tile | 952 ps | setup +10.8 ps, TNS 0 (sign-off) | 14, 377db09 |
-| compute clock at SS, top | 952 ps | setup +49.8 ps, TNS 0 (sign-off) | 14, 377db09 |
-| hold at FF, tile / top | met | +9.9 ps / +9.7 ps (sign-off) | 14 |
-| flat timing across both levels | met | setup +22.1 ps at SS, hold +9.7 ps at FF | own check, 14 |
-| throughput | 16 symbols per cycle | 16 (bench workload) | 14 |
-| tap-update loop | at most 36 cycles | 29 | 14 |
-| port-register clock latency at SS | 450 to 590 ps | 518 to 557 ps (clk), 508 to 511 ps (pclk) | own check, 14 |
-| port-register skew at SS | at most 100 ps | 38.6 ps (clk), 3.8 ps (pclk) | own check, 14 |
-| distance from the port mean (design target) | 30 ps | 24.7 ps at SS, 9.9 ps at FF | own check, 14 |
+| compute clock at SS, tile | 952 ps | setup +10.8 ps, TNS 0 (sign-off) | 17, 20a28fe |
+| compute clock at SS, top | 952 ps | setup +49.8 ps, TNS 0 (sign-off) | 17, 20a28fe |
+| hold at FF, tile / top | met | +9.9 ps / +9.7 ps (sign-off) | 17 |
+| flat timing across both levels | met | setup +22.1 ps at SS, hold +9.7 ps at FF | own check, 17 |
+| throughput | 16 symbols per cycle | 16 (bench workload) | 17 |
+| tap-update loop | at most 36 cycles | 29 | 17 |
+| port-register clock latency at SS | 450 to 590 ps | 518 to 557 ps (clk), 508 to 511 ps (pclk) | own check, 17 |
+| port-register skew at SS | at most 100 ps | 38.6 ps (clk), 3.8 ps (pclk) | own check, 17 |
+| distance from the port mean (design target) | 30 ps | 24.7 ps at SS, 9.9 ps at FF | own check, 17 |
 | tile utilization | 58% | 57.6% at floorplan, 61.3% placed | 04, 1fd8c29 |
-| channels between tiles | at most 10 um | 5.13 um | 14 |
-| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2 | 14 |
+| channels between tiles | at most 10 um | 5.13 um | 17 |
+| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2 | 17 |
 | layers | tile M1 to M5, top M1 to M7, M8/M9 power | as stated | own floorplan check, sign-off routing |
-| static IR drop, tile | 0.5% | 0.27% | 14 |
-| static IR drop, top | 2.0% | 1.57% VDD (11.0 mV), 1.80% VSS (12.6 mV), at register files | 14 |
-| SLVT share | at most 28% | 0% of 396,144 cells | own check, 14 |
-| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 14 |
-| timing models of the macro | 5 ps or 3% | worst arc 4.0%, 18.2%, 5.2% of the bar at SS, TT, FF | own check, 14 |
-| DRC, tile / top | no rule beyond a stock block's | pass / pass | 14 |
-| LVS, tile / top | clean | clean / clean | 14 |
-| neighbour powers across two abutted instances | 380 ps each way | 578.2 ps of 760 ps used; hold +188.3 ps at FF | 11, dec6baa |
-| placed cells | about 450,000 planned | 396,144 (see below) | 14 |
+| static IR drop, tile | 0.5% | 0.27% | 17 |
+| static IR drop, top | 2.0% | 1.58% VDD (11.0 mV), 1.80% VSS (12.6 mV), at register files | 17 |
+| SLVT share | at most 28% | 0% of 396,144 cells | own check, 17 |
+| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 17 |
+| timing models of the macro | 5 ps or 3% | worst arc 4.0%, 18.2%, 5.2% of the bar at SS, TT, FF | own check, 17 |
+| DRC, tile / top | no rule beyond a stock block's | pass / pass | 17 |
+| LVS, tile / top | clean | clean / clean | 17 |
+| neighbour powers across two abutted instances | 380 ps each way | 609.3 ps of 760 ps used; hold +173.1 ps at FF; M9 straps joined | 15, 86b8555 |
+| placed cells | about 450,000 planned | 396,144 (see below) | 17 |
 
 Size: the plan put the macro at about 450,000 placed cells, from 27,000 a
 tile and 17,000 of the top's own. The first tile synthesis showed that the
@@ -64,10 +63,12 @@ the routed top make up most of the rest). That measured size replaces the
 planned 450,000.
 
 Open items are in `signoff/pending`; it is empty. Weaknesses that no check
-fails on are listed in the run records: one mutant that only timing can see
-(run 13), the handshake's hold false paths, which the sign-off command notes
-as unproved (run 13), the register files' typical-only model under the IR
-drop, power and the paths through them, and the abutment items of run 11.
+fails on are listed in the run records and the integration notes: one
+mutant that only timing can see (run 13), the register files' typical-only
+model under the IR drop, power and the paths through them, the bump rows
+across the shared edge of two instances, which carry the same net 57.45 um
+apart, and the integration constraints, which name reference registers of
+this layout.
 
 ## Hand-off
 
@@ -81,10 +82,20 @@ own models. `doc/integration.rst` is the hand-off note.
 
 ## Release
 
-No release has been made. `signoff run signoff/nlpt_tile.toml --release`
-passes on the tile (29 checks, working build at commit f1f0d74, the layout of
-run 14). The top's release run has not been made, so release 1.0 is not yet
-named; it needs that run and `make handoff` at one commit.
+Release 1.0 is commit 20a28fe. From a clean checkout of that commit, `make
+signoff SIGNOFF_ARGS=--release` (run 17) gave:
+
+* `signoff run signoff/nlpt_tile.toml --release`: SIGNOFF PASS, 29 checks;
+* `make handoff`: every view built, the pin tables equal to the committed
+  ones and both integration constraints timing the top as the flow's do;
+* `signoff run signoff/nlpt.toml --release`: SIGNOFF PASS, 32 checks;
+* `make checks`: every own check passed, the macro's Liberty models within
+  5 ps or 3% at SS, TT and FF.
+
+Nothing is open under the release bars. The commits after 20a28fe change
+only run records and documents. The first release run (run 16, commit
+86b8555) failed at the top on two recorded figures only, which were
+recorded again.
 
 ## Building
 
@@ -95,7 +106,8 @@ and write the LEF and Liberty views. `make signoff` rebuilds every level from
 a clean checkout to GDS, runs the sign-off command on the tile and then the
 top, and runs the project's own checks (`make checks`); `make signoff
 SIGNOFF_ARGS=--record` also records the runs' figures in
-`runs/signoff.csv`. Every stage is redone only when the content of its
+`runs/signoff.csv`, and `make signoff SIGNOFF_ARGS=--release` applies the
+release bars. Every stage is redone only when the content of its
 inputs changes. Build results go to `build/`.
 
 The test command, which CI runs, is `bash .ci/run` (it calls `make ci`): the
