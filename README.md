@@ -86,8 +86,9 @@ Release 1.0 is commit 20a28fe. From a clean checkout of that commit, `make
 signoff SIGNOFF_ARGS=--release` (run 17) gave:
 
 * `signoff run signoff/nlpt_tile.toml --release`: SIGNOFF PASS, 29 checks;
-* `make handoff`: every view built, the pin tables equal to the committed
-  ones and both integration constraints timing the top as the flow's do;
+* `make handoff`: every view built, and both integration constraints timing
+  the top as the flow's do (the top's rebuilt check then held the pin tables
+  and bump points equal to the committed ones);
 * `signoff run signoff/nlpt.toml --release`: SIGNOFF PASS, 32 checks;
 * `make checks`: every own check passed, the macro's Liberty models within
   5 ps or 3% at SS, TT and FF.
