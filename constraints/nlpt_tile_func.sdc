@@ -43,18 +43,24 @@ set outside [at_mean_arrival clk]
 # field adders. Tile 15's chain_out goes to the chain-end register beside
 # the south block, well within the same 722 ps.
 #
-# For hold, every pin takes -30 ps. A top register or a neighbouring tile's
-# register may be clocked up to 30 ps before the tile's mean, so its data can
-# change a pin 30 ps before the tile's edge, and a receiving top register may
-# be clocked 30 ps after it, so the tile's outputs must hold that long. The
-# launching register's clock-to-output is left as margin. The channels have no
-# room for hold buffers, so the tile keeps this margin itself.
+# For hold, a top register or a neighbouring tile's register may be clocked
+# up to 30 ps before the tile's mean, and a receiving top register up to 30 ps
+# after it, so the tile's outputs must hold 30 ps. A launching register's data
+# follows its clock by its clock-to-output, at least 15 ps at FF for the
+# kit's fastest LVT scan flop with the 5% early derate, so register-driven
+# inputs change no sooner than -15 ps. sym_in comes from the register file's
+# read port, 218 ps after its clock in the kit's typical-only view, 196 ps
+# with that view's 10% early derate, so it changes no sooner than 166 ps and
+# takes 150. The channels have no room for hold buffers, so the tile keeps
+# these margins itself, and the top times them again through the tile's
+# timing model.
 
 # from top registers and the SRAM read port; the scan ports are idle in
 # function and take the same budgets as their neighbours
 set inputs [get_ports {tile_reset scan_en scan_in sym_in[*] valid_in pwr_north[*] pwr_south[*] taps[*] long_term[*] ring_sums[*]}]
 set_input_delay {*}$outside -max 350 $inputs
-set_input_delay {*}$outside -min -30 $inputs
+set_input_delay {*}$outside -min -15 $inputs
+set_input_delay {*}$outside -min 150 [get_ports {sym_in[*]}]
 
 # to top registers
 set outputs [get_ports {pwr_out[*] sym_out[*] valid_out scan_out}]
@@ -63,6 +69,6 @@ set_output_delay {*}$outside -min -30 $outputs
 
 # gradient chain between neighbouring tiles
 set_input_delay {*}$outside -max 250 [get_ports {chain_in[*]}]
-set_input_delay {*}$outside -min -30 [get_ports {chain_in[*]}]
+set_input_delay {*}$outside -min -15 [get_ports {chain_in[*]}]
 set_output_delay {*}$outside -max 722 [get_ports {chain_out[*]}]
 set_output_delay {*}$outside -min -30 [get_ports {chain_out[*]}]

@@ -41,6 +41,12 @@ name = "chain_*"
 input_ns = [0.0, 0.250]
 output_ns = [0.0, 0.722]
 
+# sym_in comes from the register file's read port, no sooner than 166 ps
+# after the tile's mean clock arrival (constraints, hold)
+[[timing.port]]
+name = "sym_in*"
+input_ns = [0.150, 0.350]
+
 [[timing.port]]
 name = "scan_in"
 modes = ["shift"]
@@ -61,3 +67,13 @@ load_ff = 10
 # fed at the M5 straps, which are the tile's supply pins
 [power]
 mode = "func"
+
+# targets of release 1.1: the tile's placed cells, and its power at TT on
+# the workload (the hold buffers are counted by make checks)
+[[goal]]
+figure = "placed_cells"
+max = 20000
+
+[[goal]]
+figure = "power_mw"
+max = 12.7
