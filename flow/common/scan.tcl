@@ -122,6 +122,119 @@ proc scan_stitch {input output {last_not {}}} {
   return [llength $order]
 }
 
+# Once the tree is built the chain is stitched again leaf by leaf, so that
+# almost every flop shifts into one on the same clock buffer and the shift
+# paths see next to no skew. Stitched by place alone, neighbours sat on gated
+# and free branches up to 30 ps apart and most SI pins needed hold buffers.
+# Leaves follow each other nearest first from the chain's input, and the
+# flops of a leaf go in a serpentine over its rows.
+proc scan_restitch {input output} {
+  set block [ord::get_db_block]
+  set row [ord::microns_to_dbu $::row_height]
+
+  # The present ends of the chain: the net into the first SI, and the last
+  # flop, which stays last, since repair may share the cells between its QN
+  # and the output with its functional loads.
+  set first [scan_loads [[$block findBTerm $input] getNet] $output]
+  if {[llength $first] != 1 || $first eq "port"} {
+    error "the scan input does not lead to exactly one scan flop"
+  }
+  set head [[$first findITerm SI] getNet]
+  set last $first
+  set length 0
+  while {[set next [scan_loads [[$last findITerm QN] getNet] $output]] ne "port"} {
+    if {[llength $next] != 1 || [incr length] > [llength [$block getInsts]]} {
+      error "the scan chain forks or breaks before the restitch"
+    }
+    set last $next
+  }
+
+  # flops by the clock net at their pin, which is their leaf
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || $inst eq $last} continue
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+
+  # each leaf's centre, then the leaves nearest first
+  set centres {}
+  dict for {leaf flops} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    dict set centres $leaf [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+  }
+  lassign [$first getLocation] at_x at_y
+  set order {}
+  while {[dict size $centres]} {
+    set best {}
+    set best_distance {}
+    dict for {leaf centre} $centres {
+      lassign $centre x y
+      set distance [expr {abs($x - $at_x) + abs($y - $at_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set flops {}
+    foreach flop [dict get $leaves $best] {
+      lassign [$flop getLocation] x y
+      set band [expr {$y / $row}]
+      set along [expr {$band % 2 ? -$x : $x}]
+      lappend flops [list $band $along [$flop getName] $flop]
+    }
+    foreach flop [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $flops]] {
+      lappend order [lindex $flop 3]
+    }
+    lassign [[lindex $order end] getLocation] at_x at_y
+    dict unset centres $best
+  }
+  lappend order $last
+
+  # the input's net to the first SI, each QN to the next SI
+  set from $head
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $from
+    set from [[$flop findITerm QN] getNet]
+  }
+
+  # buffers that fed only SI pins of the old order now drive nothing
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp $::repeater_cells [[$inst getMaster] getName]]} continue
+      set loads 0
+      foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        set net [$out getNet]
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+      if {$loads == 0} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            set net [$out getNet]
+            $out disconnect
+            odb::dbNet_destroy $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set found 1
+      }
+    }
+  }
+  return [list [llength $order] [dict size $leaves] $removed]
+}
+
 # scan flops reached from a net through buffers and inverters, and "port" for
 # the output port
 proc scan_loads {net output} {

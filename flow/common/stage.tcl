@@ -172,6 +172,16 @@ proc extract_wires {def spef} {
   read_spef $spef
 }
 
+# Hold repair alone may use the kit's hold buffers (HB1xp67 to HB4xp67),
+# which the dont-use list bars with every other *xp* cell. They give about
+# twice the delay of a BUFx2 to BUFx4 of the same area, and setup and design
+# repair must not take them as buffers.
+proc repair_hold {margin} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $::hold_cells
+}
+
 # setup, hold, slew, capacitance and fanout misses at every corner
 proc timing_misses {} {
   set misses {}

@@ -31,7 +31,7 @@ set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -8,7 +8,10 @@ read_db $build_dir/4_power.odb
 read_constraints $func_sdc
 free_top_scan_enable $scan_enable
 
-global_placement -timing_driven -density $place_density
+# Timing weights the nets, but the placer keeps none of its trial buffers.
+# Under ideal clocks it left about 16,000 of them, most on paths that the
+# repairs after placement and after the tree meet without them.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # the registers placed by lane may move again, in legalization and repair
 foreach inst [[ord::get_db_block] getInsts] {

@@ -421,7 +421,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 set after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $after_setup}]
 detailed_placement
 global_connect

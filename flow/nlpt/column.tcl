@@ -158,8 +158,8 @@ proc free_top_scan_enable {port} {
   set_multicycle_path -hold 3 -from [get_ports $port]
 }
 
-# Long nets that fan out up the column, such as the reset tree's root, get a
-# line of repeaters up the column instead of the daisy chains that repair
+# Long nets that fan out along the column, such as the reset tree's root, get a
+# line of repeaters along the column instead of the daisy chains that repair
 # builds for them, and keep it: every load hangs on the repeater nearest it
 # in y, and the nets are marked so that later repairs leave them.
 proc repeater_line {inst_pattern master step} {
@@ -188,24 +188,38 @@ proc repeater_line {inst_pattern master step} {
   set xs [lsort -real [lmap iterm $loads { lindex [load_place $iterm] 0 }]]
   set x [lindex $xs [expr {[llength $xs] / 2}]]
   set top [tcl::mathfunc::max {*}[lmap iterm $loads { lindex [load_place $iterm] 1 }]]
+  set bottom [tcl::mathfunc::min {*}[lmap iterm $loads { lindex [load_place $iterm] 1 }]]
 
-  # repeaters every step um from the driver to the last load, in channels
-  set stops [list [list $y0 $net]]
+  # A head repeater beside the driver, which may be a small gate, then
+  # repeaters every step um from it to the last load up and down the column,
+  # in channels. The driver may be placed anywhere along the column.
+  set head [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$driver getName]_repeater_head]
+  $head setLocation [ord::microns_to_dbu [expr {round($x0 / $::site_width) * $::site_width}]] [ord::microns_to_dbu [channel_row $y0]]
+  $head setPlacementStatus PLACED
+  set head_net [odb::dbNet_create $block [$driver getName]_line_head]
+  foreach iterm [$head getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $net }
+    if {[$iterm isOutputSignal]} { $iterm connect $head_net }
+  }
+  set stops [list [list $y0 $head_net]]
   set count 0
-  for {set y [expr {$y0 + $step}]} {$y < $top} {set y [expr {$y + $step}]} {
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$driver getName]_repeater_$count]
-    set row_y [channel_row [expr {min($y, $top)}]]
-    $cell setLocation [ord::microns_to_dbu [expr {round($x / $::site_width) * $::site_width}]] [ord::microns_to_dbu $row_y]
-    $cell setPlacementStatus PLACED
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isInputSignal]} { $iterm connect [lindex $stops end 1] }
+  foreach direction {1 -1} end [list $top $bottom] {
+    set from $head_net
+    set reach [expr {$direction * ($end - $y0)}]
+    for {set distance $step} {$distance < $reach + $step / 2.0} {set distance [expr {$distance + $step}]} {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$driver getName]_repeater_$count]
+      set row_y [channel_row [expr {$y0 + $direction * min($distance, $reach)}]]
+      $cell setLocation [ord::microns_to_dbu [expr {round($x / $::site_width) * $::site_width}]] [ord::microns_to_dbu $row_y]
+      $cell setPlacementStatus PLACED
+      set next [odb::dbNet_create $block [$driver getName]_line_$count]
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isInputSignal]} { $iterm connect $from }
+        if {[$iterm isOutputSignal]} { $iterm connect $next }
+      }
+      lappend stops [list $row_y $next]
+      set from $next
+      incr count
     }
-    set next [odb::dbNet_create $block [$driver getName]_line_$count]
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isOutputSignal]} { $iterm connect $next }
-    }
-    lappend stops [list $row_y $next]
-    incr count
   }
   foreach iterm $loads {
     set y [lindex [load_place $iterm] 1]
@@ -221,7 +235,7 @@ proc repeater_line {inst_pattern master step} {
     $iterm connect $best
   }
   foreach stop $stops { [lindex $stop 1] setDoNotTouch 1 }
-  puts [format "repeater line from %s: %d repeaters for %d loads up to %.0f um" [$driver getName] $count [llength $loads] $top]
+  puts [format "repeater line from %s: %d repeaters for %d loads from %.0f to %.0f um" [$driver getName] $count [llength $loads] $bottom $top]
 }
 
 # Takes the buffers off a net's tree, hanging their loads on the net, and

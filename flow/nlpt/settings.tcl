@@ -9,6 +9,8 @@ set flavours {LVT RVT}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
 # scan flops that repair may size once they are placed
 set scan_flops {SDF*}
+# the kit's hold buffers, for hold repair only
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # macros: the tile's placed abstract and the kit's register file
 set tile_views $::env(TILE_VIEWS)

@@ -26,7 +26,7 @@ if {[llength $misses]} {
     repair_timing -setup
   }
   if {"hold" in $misses} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
   }
   detailed_placement
   global_route -end_incremental

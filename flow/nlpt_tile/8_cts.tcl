@@ -20,6 +20,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   -sink_clustering_size $clock_leaf_size -distance_between_buffers $clock_buffer_distance \
   {*}[tool_options clock_tree]
 
+# the chain again, leaf by leaf
+lassign [scan_restitch $scan_input $scan_output] flops leaves removed
+puts "scan chain: $flops flops stitched again over $leaves clock leaves, $removed buffers left idle removed"
+
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints take from the tree once it is built.
 set ::clock_tree_built 1
@@ -32,7 +36,7 @@ unset_dont_use $scan_flops
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_connect
 

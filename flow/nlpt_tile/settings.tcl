@@ -12,6 +12,8 @@ set flavours {LVT RVT}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
 # scan flops, which repair may size and swap once the tree is built
 set scan_flops {SDF*}
+# the kit's hold buffers, for hold repair only
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # floorplan
 # The tile is narrow so that the top comes out about 1:4. The top is the tile
