@@ -8,7 +8,7 @@ CHECK_THREADS ?= 3
 CHECK_TIMEOUT ?= 1800
 checks := build/checks
 
-own_checks := check-floorplan check-slvt check-pin-map check-reset check-scan-shift \
+own_checks := check-floorplan check-slvt check-buffers check-pin-map check-reset check-scan-shift \
   check-clock-latency check-flat-timing check-tile-models check-macro-models
 
 levels := nlpt_tile nlpt
@@ -20,7 +20,7 @@ flat_checks := $(foreach case,$(corner_modes),check-flat-timing-$(case))
 model_checks := $(foreach corner,SS TT FF,check-tile-models-$(corner))
 macro_model_checks := $(foreach corner,SS TT FF,check-macro-models-$(corner))
 
-.PHONY: checks signoff $(own_checks) $(floorplan_checks) $(scan_checks) \
+.PHONY: checks signoff census $(own_checks) $(floorplan_checks) $(scan_checks) \
   $(clock_checks) $(flat_checks) $(model_checks) $(macro_model_checks)
 
 checks:
@@ -73,6 +73,13 @@ check-slvt:
 	$(call needs,build/nlpt_tile/$(LAYOUT_STAGE).def build/nlpt/$(LAYOUT_STAGE).def,slvt)
 	$(call check,slvt,$(checks)/slvt.log,\
 	  python3 scripts/check_slvt.py --tile build/nlpt_tile/$(LAYOUT_STAGE).def --top build/nlpt/$(LAYOUT_STAGE).def)
+
+# hold buffers, setup repair buffers and the macro's placed cells, on the
+# final layouts
+check-buffers:
+	$(call needs,build/nlpt_tile/$(LAYOUT_STAGE).def build/nlpt/$(LAYOUT_STAGE).def,buffers)
+	$(call check,buffers,$(checks)/buffers.log,\
+	  python3 scripts/check_buffers.py --tile build/nlpt_tile/$(LAYOUT_STAGE).def --top build/nlpt/$(LAYOUT_STAGE).def)
 
 # north and south pins of the final DEF and LEF against the pin map
 TOP_LEF ?= build/nlpt/abstract/nlpt.lef
@@ -194,6 +201,22 @@ $(macro_model_checks): check-macro-models-%:
 	  python3 scripts/check_macro_models.py --corner $* --model $(MACRO_VIEWS)/nlpt_$*.lib \
 	  --extracted $(checks)/macro_models/nlpt_$*.lib --latency $(checks)/macro_models/latency_$*.txt \
 	  --estimates $(checks)/macro_models/estimates_$*.txt)
+
+# where each level's hold and setup repair buffers come from, on its final
+# layout and the sign-off run's per-instance power (a run record, not a check)
+census:
+	@mkdir -p $(checks)/census
+	env LEVEL=nlpt_tile DB=build/nlpt_tile/final.odb SPEF=build/nlpt_tile/final.spef \
+	  POWER=build/signoff/nlpt_tile/power/instances.tsv OUT=$(checks)/census/nlpt_tile.txt \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/hold_census.tcl > $(checks)/census/nlpt_tile.log 2>&1
+	env LEVEL=nlpt DB=build/nlpt/final.odb SPEF=build/nlpt/final.spef TILE_VIEWS=build/nlpt_tile/abstract \
+	  POWER=build/signoff/nlpt/power/instances.tsv OUT=$(checks)/census/nlpt.txt \
+	  $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/hold_census.tcl > $(checks)/census/nlpt.log 2>&1
+	for group in symbols broadcast gradient power_history power_exchange block_power scan_en reset tile_outputs others; do \
+	  env LEVEL=nlpt GROUP=$$group DB=build/nlpt/final.odb SPEF=build/nlpt/final.spef TILE_VIEWS=build/nlpt_tile/abstract \
+	    POWER=build/signoff/nlpt/power/instances.tsv OUT=$(checks)/census/nlpt_$$group.txt \
+	    $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/hold_census.tcl > $(checks)/census/nlpt_$$group.log 2>&1 || exit 1; \
+	done
 
 # damage that a [[fault]] plants in a copy of a layout database, by
 # tests/faults/NAME.tcl
