@@ -23,6 +23,13 @@ says = "FAIL slvt"
 needs = ["build/nlpt_tile/final.def", "build/nlpt/final.def"]
 
 [[fault]]
+name = "buffers_too_many_hold"
+build = "python3 tests/faults/extra_hold_buffers.py build/nlpt_tile/final.def"
+command = "make check-buffers"
+says = "FAIL buffers"
+needs = ["build/nlpt_tile/final.def", "build/nlpt/final.def"]
+
+[[fault]]
 name = "pin_map_shifted_pin"
 build = "python3 tests/faults/shift_south_pin.py build/nlpt/final.def"
 command = "make check-pin-map"

@@ -2,6 +2,17 @@ include = ["signoff/nlpt.limits.toml", "signoff/nlpt.checks.toml", "signoff/nlpt
 design = "designs/nlpt.json"
 patience = 2
 
+# targets of release 1.1: the top's own placed cells, and the power of the
+# macro at TT on the workload (the hold and repair buffers and the macro's
+# placed cells are counted by make checks)
+[[goal]]
+figure = "placed_cells"
+max = 39000
+
+[[goal]]
+figure = "power_mw"
+max = 290
+
 [files]
 synth = "build/nlpt/1_synth/netlist.v"
 def = "build/nlpt/final.def"
