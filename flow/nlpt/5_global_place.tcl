@@ -6,6 +6,7 @@ read_views $flavours $dont_use
 read_macros
 read_db $build_dir/4_power.odb
 read_constraints $func_sdc
+top_wire_rc
 free_top_scan_enable $scan_enable
 
 # Timing weights the nets, but the placer keeps none of its trial buffers.

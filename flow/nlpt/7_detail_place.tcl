@@ -6,6 +6,7 @@ read_views $flavours $dont_use
 read_macros
 read_db $build_dir/6_scan_stitch.odb
 read_constraints $func_sdc
+top_wire_rc
 free_top_scan_enable $scan_enable
 unset_dont_use $scan_flops
 

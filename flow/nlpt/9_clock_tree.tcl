@@ -433,6 +433,7 @@ set_wire_rc -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wi
 estimate_parasitics -placement
 report_top_latency $build_dir/reports/9_clock_latency.txt $interfaces $taps
 source $rc_file
+top_wire_rc
 set_wire_rc -clock -layer $clock_estimate_layer
 estimate_parasitics -placement
 report_stage 9_clock_tree

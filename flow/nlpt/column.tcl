@@ -20,6 +20,11 @@ proc read_top_corners {} {
   set_dont_use $::dont_use
 }
 
+# signal wires estimated as the routed top lays them
+proc top_wire_rc {} {
+  set_wire_rc -signal -resistance [lindex $::signal_wire_rc 0] -capacitance [lindex $::signal_wire_rc 1]
+}
+
 # tiles by lane, from the instance names g_lane[l].u_tile
 proc tile_insts {} {
   set tiles {}
@@ -129,6 +134,7 @@ proc read_top_constraints {sdc} {
     error "$sdc was not read cleanly, see the messages above"
   }
   source $::rc_file
+  top_wire_rc
 }
 
 # Inputs that nothing reads (the APB address's byte bits and the write data
@@ -300,6 +306,8 @@ proc buffer_logic_ports {master skip} {
     set name [string map {[ _ ] {}} [$bterm getName]]
     insert_buffer -net [$net getName] -buffer_cell $master \
       -buffer_name port_buffer_$name -net_name port_net_$name
+    # repairs that rebuild logic would else hang gates on the pin again
+    $net setDoNotTouch 1
     incr count
   }
   puts "port buffers: $count"

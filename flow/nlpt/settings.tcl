@@ -126,6 +126,12 @@ set pclk_delay_limit 40
 # 100 ps later. Repairs after the tree estimate clock wires on M5.
 set clock_wire_rc {0.012 0.12}
 set clock_estimate_layer M5
+# Signal wires before global routing, in kilohm and fF per um: the kit's
+# layer values weighted by the routed top's wire length on each layer (M2 5%,
+# M3 14%, M4 10%, M5 10%, M6 9%, M7 48%). The platform's mean (0.032 and
+# 0.173) is fit to blocks routed on the lower layers, and had repair chain
+# buffers about 35 um apart on the top's long nets, which route on M7.
+set signal_wire_rc {0.0190 0.158}
 set hold_margin 10
 
 # routing, fill and extraction
