@@ -12,6 +12,7 @@ unset_dont_use $scan_flops
 
 # repair at the slow corner with ideal clocks, then legalize
 buffer_logic_ports $port_buffer_cell {clk pclk}
+scan_enable_tree $scan_enable $scan_spine_cell $scan_branch_cell $scan_tree_step $scan_tree_square $scan_branch_loads
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

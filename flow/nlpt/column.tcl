@@ -244,6 +244,105 @@ proc repeater_line {inst_pattern master step} {
   puts [format "repeater line from %s: %d repeaters for %d loads from %.0f to %.0f um" [$driver getName] $count [llength $loads] $bottom $top]
 }
 
+# scan_en reaches every flop of the top and each tile. Repair left it with
+# about 800 buffers in chains, so its tree is planned: a head buffer beside
+# the pin, a line of repeaters up the column every step um, at each stop a
+# band buffer for each third of the width, and under it one branch buffer
+# for each square of square um, driving at most most_loads pins. The tree's
+# nets are marked so that repairs leave them.
+proc scan_enable_tree {port spine_cell branch_cell step square most_loads} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set band_width [expr {([microns [$core xMax]] - [microns [$core xMin]]) / 3.0}]
+  set pin [$block findBTerm $port]
+  set net [$pin getNet]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {![llength $loads]} { error "$port drives nothing" }
+  lassign [$pin getFirstPinLocation] placed x0 y0
+  if {!$placed} { error "$port is not placed" }
+  set x0 [microns $x0]
+  set y0 [microns $y0]
+  set xs [lsort -real [lmap iterm $loads { lindex [load_place $iterm] 0 }]]
+  set x [lindex $xs [expr {[llength $xs] / 2}]]
+  set ys [lmap iterm $loads { lindex [load_place $iterm] 1 }]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set top [tcl::mathfunc::max {*}$ys]
+
+  # head and spine
+  set planned {}
+  set from [tree_buffer $spine_cell ${port}_head $net $x0 $y0]
+  lappend planned $from
+  set stops {}
+  for {set y [expr {$bottom + $step / 2.0}]} {$y < $top + $step / 2.0} {set y [expr {$y + $step}]} {
+    set from [tree_buffer $spine_cell ${port}_spine_[llength $stops] $from $x [expr {min($y, $top)}]]
+    lappend stops [list [expr {min($y, $top)}] $from]
+    lappend planned $from
+  }
+
+  # each pin to its stop's squares
+  set groups {}
+  foreach iterm $loads {
+    lassign [load_place $iterm] load_x load_y
+    set stop 0
+    for {set k 1} {$k < [llength $stops]} {incr k} {
+      if {abs([lindex $stops $k 0] - $load_y) < abs([lindex $stops $stop 0] - $load_y)} { set stop $k }
+    }
+    dict lappend groups [list $stop [expr {int($load_x / $square)}] [expr {int($load_y / $square)}]] [list $load_x $iterm]
+  }
+  # a band buffer for each third of the width at each stop, which drives
+  # the branches there, so that no stop drives the whole width
+  set bands {}
+  set branches 0
+  dict for {group members} $groups {
+    lassign $group stop column row
+    set band [expr {int($column * $square / $band_width)}]
+    if {![dict exists $bands $stop $band]} {
+      set band_net [tree_buffer $spine_cell ${port}_band_${stop}_$band [lindex $stops $stop 1] \
+        [expr {($band + 0.5) * $band_width}] [lindex $stops $stop 0]]
+      dict set bands $stop $band $band_net
+      lappend planned $band_net
+    }
+    set stop_net [dict get $bands $stop $band]
+    set members [lsort -real -index 0 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $most_loads} {
+      set chunk [lrange $members $first [expr {$first + $most_loads - 1}]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $chunk {
+        lassign [load_place [lindex $member 1]] load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+      }
+      set branch [tree_buffer $branch_cell ${port}_branch_$branches $stop_net \
+        [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]]
+      foreach member $chunk {
+        [lindex $member 1] disconnect
+        [lindex $member 1] connect $branch
+      }
+      lappend planned $branch
+      incr branches
+    }
+  }
+  foreach planned_net [concat [list $net] $planned] {
+    $planned_net setDoNotTouch 1
+  }
+  puts [format "%s tree: %d spine repeaters, %d band and %d branch buffers for %d pins" $port [llength $stops] [tcl::mathop::+ {*}[lmap stop [dict keys $bands] { dict size [dict get $bands $stop] }]] $branches [llength $loads]]
+}
+
+# a buffer in the row nearest x, y, fed by one net, and its new net
+proc tree_buffer {master name from x y} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation [ord::microns_to_dbu [expr {round($x / $::site_width) * $::site_width}]] [ord::microns_to_dbu [channel_row $y]]
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$cell getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $from }
+    if {[$iterm isOutputSignal]} { $iterm connect $net }
+  }
+  return $net
+}
+
 # Takes the buffers off a net's tree, hanging their loads on the net, and
 # returns the loads.
 proc strip_buffers {net} {

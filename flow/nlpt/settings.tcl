@@ -41,6 +41,13 @@ set pair_offset 0.480
 # scan
 set scan_enable scan_en
 set scan_chains 9
+# the scan enable's planned tree: repeaters every 80 um up the column, and a
+# branch buffer for each 25 um square of flops, at most 32 SE pins a branch
+set scan_spine_cell BUFx16f_ASAP7_75t_L
+set scan_branch_cell BUFx6f_ASAP7_75t_L
+set scan_tree_step 80.0
+set scan_tree_square 25.0
+set scan_branch_loads 32
 
 # power grid: bumps of 16 um on a 50 um pitch, columns from 22.5 um and rows
 # from 25 um, VDD and VSS alternating along both
