@@ -1,5 +1,6 @@
 # a small picture of a layout for a run record, drawn without a window
-# reads DEF, IMAGE, WIDTH_UM_PER_PIXEL and, for the top, MACRO_LEFS
+# reads DEF, IMAGE, WIDTH_UM_PER_PIXEL and, for the top, MACRO_LEFS and
+# HIDDEN_LAYERS
 
 source flow/common/platform.tcl
 
@@ -10,8 +11,13 @@ if {[info exists ::env(MACRO_LEFS)]} {
 }
 read_def $::env(DEF)
 
-# the supply mesh would hide the cells
-save_image -resolution $::env(WIDTH_UM_PER_PIXEL) \
-  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  -display_option {{Misc/Instances/Names} false} \
-  $::env(IMAGE)
+# The supply nets would hide the cells, and so would the top's M6 and M7
+# wires, which run over the whole tile column.
+set options [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Misc/Instances/Names} false}]
+if {[info exists ::env(HIDDEN_LAYERS)]} {
+  foreach layer $::env(HIDDEN_LAYERS) {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+save_image -resolution $::env(WIDTH_UM_PER_PIXEL) {*}$options $::env(IMAGE)
