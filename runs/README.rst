@@ -219,3 +219,33 @@ sign-off deck's markers in rules that stock blocks do not break.
      - 1
      - 0
      - 108,531
+   * - 18
+     - both
+     - 20a28fe
+     - buffer census of release 1.0's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 19
+     - nlpt_tile
+     - 8e0a476
+     - whole sign-off run on the working build, PASS
+     - +2.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,455
+   * - 19
+     - nlpt
+     - 8e0a476
+     - routed, sign-off placement, slack, power, routing, goals
+     - +45.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 108,531
