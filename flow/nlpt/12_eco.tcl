@@ -17,11 +17,19 @@ set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 # routed again, so a clean top passes through unchanged.
 read_spef $build_dir/routed.spef
 set misses [timing_misses]
+# A scan chain's last flop can come to share its net with logic in the
+# repairs after placement; its scan output then gets a port buffer here.
+if {[llength [logic_ports {clk pclk} 1]]} {
+  lappend misses ports
+}
 puts "eco: misses on the routed top: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
 set before [llength [[ord::get_db_block] getInsts]]
 
 if {[llength $misses]} {
   global_route -start_incremental
+  if {"ports" in $misses} {
+    buffer_logic_ports $port_buffer_cell {clk pclk} 1
+  }
   if {[llength [lsearch -all -inline -regexp $misses {slew|capacitance|fanout}]]} {
     repair_design
   }

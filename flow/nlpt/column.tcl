@@ -387,21 +387,39 @@ proc channel_row {y} {
 
 # A buffer at each input port that reaches logic other than a register or a
 # buffer, and at each output port that such logic drives, so that every port
-# that switches meets a buffer first.
-proc buffer_logic_ports {master skip} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach bterm [$block getBTerms] {
+# that switches meets a buffer first. With shared_outputs, also at each
+# output port whose driver is no buffer and loads cells besides the port, as
+# a scan chain's last flop may.
+proc logic_ports {skip {shared_outputs 0}} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $skip} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     set logic 0
+    set buffered 0
+    set shared 0
     foreach iterm [$net getITerms] {
       set cell [[$iterm getInst] getMaster]
-      if {[$cell isSequential] || [$cell isBlock] || [regexp {^BUF} [$cell getName]]} continue
+      if {[$iterm isInputSignal]} { set shared 1 }
+      if {[regexp {^(BUF|HB)} [$cell getName]]} {
+        if {[$iterm isOutputSignal]} { set buffered 1 }
+        continue
+      }
+      if {[$cell isSequential] || [$cell isBlock]} continue
       if {[$bterm getIoType] eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} { set logic 1 }
     }
-    if {!$logic} continue
+    # an output whose driver is no buffer and whose net loads cells as well
+    if {$shared_outputs && [$bterm getIoType] eq "OUTPUT" && !$buffered && $shared} { set logic 1 }
+    if {$logic} { lappend found $bterm }
+  }
+  return $found
+}
+
+proc buffer_logic_ports {master skip {shared_outputs 0}} {
+  set count 0
+  foreach bterm [logic_ports $skip $shared_outputs] {
+    set net [$bterm getNet]
     set name [string map {[ _ ] {}} [$bterm getName]]
     insert_buffer -net [$net getName] -buffer_cell $master \
       -buffer_name port_buffer_$name -net_name port_net_$name
