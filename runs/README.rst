@@ -249,3 +249,23 @@ sign-off deck's markers in rules that stock blocks do not break.
      - 0
      - 0
      - 108,531
+   * - 20
+     - nlpt_tile
+     - 2d8a335
+     - make signoff --release, clean checkout, PASS (release 1.1)
+     - +2.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 4,455
+   * - 20
+     - nlpt
+     - 2d8a335
+     - make signoff --release, clean checkout, PASS (release 1.1)
+     - +45.3
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 108,531
