@@ -146,16 +146,16 @@ used and are left open.
 Both ends of a pair are registers inside the macros, clocked at T0+3 on the
 sending side and T0+4 on the receiving side. Timed on the macro's own models,
 two abutted instances on one ``clk`` of 952 ps with their pins joined by no
-wire have these slacks (run 15):
+wire have these slacks (release 1.1, run 20):
 
 ===========================  ==============  ==============
 direction                    setup, SS       hold, FF
 ===========================  ==============  ==============
-north to south               +317.4 ps       +173.1 ps
-south to north               +312.7 ps       +175.7 ps
+north to south               +426.6 ps       +167.2 ps
+south to north               +461.1 ps       +170.1 ps
 ===========================  ==============  ==============
 
-The two sides together take 609.3 ps of the cycle at most, against the 760 ps
+The two sides together take 495.4 ps of the cycle at most, against the 760 ps
 that the budgets of 380 ps allow.
 
 Ring closure at the ends of the stack
@@ -191,28 +191,34 @@ Clocks
 ``clk`` and ``pclk`` enter at the southwest corner. Inside the macro each
 runs on its own balanced tree, and the models give its latency as clock tree
 paths, from an ideal edge at the pin to the earliest and latest register
-(release 1.0, commit 20a28fe, run 17):
+(release 1.1, run 20):
 
 =======  ================  ================  ====================
 corner   ``clk`` ps        ``pclk`` ps       ``clk`` min. period
 =======  ================  ================  ====================
-SS       487.1 to 559.4    496.3 to 511.9    930.3 ps
-TT       386.8 to 442.7    364.7 to 378.0    659.7 ps
-FF       324.2 to 375.5    286.1 to 298.7    515.9 ps
+SS       487.4 to 571.7    495.1 to 510.8    952.0 ps
+TT       385.0 to 450.4    366.2 to 377.1    679.3 ps
+FF       320.1 to 380.4    287.4 to 297.9    521.6 ps
 =======  ================  ================  ====================
 
-The port registers alone span 518.1 to 556.7 ps at SS (mean 532.0 ps) and
-336.6 to 355.3 ps at FF (mean 345.4 ps) for ``clk``, and 507.5 to 511.2 ps
-and 291.4 to 298.5 ps for ``pclk``, with the routed macro's parasitics.
+The minimum period at SS is not a functional figure. The session that
+writes the models times ``scan_en`` as a single-cycle input (see Scan), and
+its path to tile 0's ``scan_en`` pin then misses one cycle by 419 ps at SS.
+With ``scan_en`` static, as in function, the top's own paths need 906.9 ps
+and the tiles' 941.9 ps.
+
+The port registers alone span 516.1 to 554.5 ps at SS (mean 531.2 ps) and
+337.0 to 359.5 ps at FF (mean 346.5 ps) for ``clk``, and 507.0 to 511.1 ps
+and 293.1 to 298.5 ps for ``pclk``, with the routed macro's parasitics.
 
 The chip's registers that meet the macro's ports must be clocked as if they
 lay inside it. The port budgets count from the macro's port registers, so
 the chip's tree must bring its own registers' edges to the ``clk`` pin's
-arrival plus the port registers' mean latency, 532.0 ps at SS and 345.4 ps
+arrival plus the port registers' mean latency, 531.2 ps at SS and 346.5 ps
 at FF, and any offset from that comes out of the budgets above. Between
 abutted instances, a difference in ``clk`` arrival at their pins moves the
 neighbour-power paths. It must stay below the smallest slack in the table of
-the previous section, 173.1 ps by the models with no chip wire, and should be
+the previous section, 167.2 ps by the models with no chip wire, and should be
 kept to a few tens of picoseconds so that the chip's own uncertainty fits.
 
 Supply and bumps
@@ -235,7 +241,7 @@ uniform grid across the stack.
 
 The static IR-drop limit is 2.5% of the supply, 0.5% inside the tile and
 2.0% in the macro down to the tiles' pins. Sign-off's IR check on the
-layout of release 1.0 (run 17) gives 1.58% on VDD and 1.80% on VSS, with
+layout of release 1.1 (run 20) gives 1.54% on VDD and 1.74% on VSS, with
 1.8 mW for each register file.
 
 Resets
@@ -258,8 +264,8 @@ both clocks at 5 ns. Chains 0 to 7 hold the ``clk`` flops, two tiles each, and
 chain 8 holds the ``pclk`` flops. Chains invert, because the kit's scan flops
 have only an inverted output, so a pattern leaves inverted after an odd count
 of flops. ``scan_en`` must be 0 in function. The models give it single-cycle
-setup arcs to every scan flop (up to 1.8 ns at SS), whereas the layout gives
-it four cycles, so the chip can treat it as static in function.
+setup arcs (up to 0.86 ns at SS at the macro's pin), whereas the layout
+gives it four cycles, so the chip can treat it as static in function.
 
 Register files
 --------------

@@ -18,48 +18,83 @@ are in `doc/`. The tools and which one runs each step are in
 
 ## Sign-off state
 
-The design is **signed off and released as 1.0**. One `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of commit 20a28fe (run 17)
+The design is **signed off and released as 1.1**. One `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit 2d8a335 (run 20)
 rebuilt both levels to GDS and gave SIGNOFF PASS at `nlpt_tile` and at `nlpt`
 under the release bars, the hand-off views were built, and every own check
-passed on the same layouts; `signoff/pending` is empty. The first pass at
-both levels was run 13 (commit 5d5fde5), and the first clean-checkout pass
-run 14 (commit 377db09). The RTL is frozen at commit fb697b1. Figures below
-come from run 17 unless the row names another run.
+passed on the same layouts; `signoff/pending` is empty. Release 1.0, commit
+20a28fe (run 17), is the previous release. The RTL is frozen at commit
+fb697b1 and did not change. Figures below come from run 20 unless the row
+names another run.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| compute clock at SS, tile | 952 ps | setup +10.8 ps, TNS 0 (sign-off) | 17, 20a28fe |
-| compute clock at SS, top | 952 ps | setup +49.8 ps, TNS 0 (sign-off) | 17, 20a28fe |
-| hold at FF, tile / top | met | +9.9 ps / +9.7 ps (sign-off) | 17 |
-| flat timing across both levels | met | setup +22.1 ps at SS, hold +9.7 ps at FF | own check, 17 |
-| throughput | 16 symbols per cycle | 16 (bench workload) | 17 |
-| tap-update loop | at most 36 cycles | 29 | 17 |
-| port-register clock latency at SS | 450 to 590 ps | 518 to 557 ps (clk), 508 to 511 ps (pclk) | own check, 17 |
-| port-register skew at SS | at most 100 ps | 38.6 ps (clk), 3.8 ps (pclk) | own check, 17 |
-| distance from the port mean (design target) | 30 ps | 24.7 ps at SS, 9.9 ps at FF | own check, 17 |
-| tile utilization | 58% | 57.6% at floorplan, 61.3% placed | 04, 1fd8c29 |
+| compute clock at SS, tile | 952 ps | setup +2.5 ps, TNS 0 (sign-off) | 20 |
+| compute clock at SS, top | 952 ps | setup +45.3 ps, TNS 0 (sign-off) | 20 |
+| hold at FF, tile / top | met | +11.9 ps / +9.5 ps (sign-off) | 20 |
+| flat timing across both levels | met | setup +10.5 ps at SS, hold +9.5 ps at FF | own check, 20 |
+| throughput | 16 symbols per cycle | 16 (bench workload) | 20 |
+| tap-update loop | at most 36 cycles | 29 | 20 |
+| port-register clock latency at SS | 450 to 590 ps | 516.1 to 554.5 ps (clk), 507.0 to 511.1 ps (pclk) | own check, 20 |
+| port-register skew at SS | at most 100 ps | 38.4 ps (clk), 4.1 ps (pclk) | own check, 20 |
+| distance from the port mean (design target) | 30 ps | 23.2 ps at SS, 13.0 ps at FF | own check, 20 |
+| tile utilization | 58% | 57.6% at floorplan | 04 |
 | channels between tiles | at most 10 um | 5.13 um | 17 |
-| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2 | 17 |
+| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2 | 20 |
 | layers | tile M1 to M5, top M1 to M7, M8/M9 power | as stated | own floorplan check, sign-off routing |
-| static IR drop, tile | 0.5% | 0.27% | 17 |
-| static IR drop, top | 2.0% | 1.58% VDD (11.0 mV), 1.80% VSS (12.6 mV), at register files | 17 |
-| SLVT share | at most 28% | 0% of 396,144 cells | own check, 17 |
-| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 17 |
-| timing models of the macro | 5 ps or 3% | worst arc 4.0%, 18.2%, 5.2% of the bar at SS, TT, FF | own check, 17 |
-| DRC, tile / top | no rule beyond a stock block's | pass / pass | 17 |
-| LVS, tile / top | clean | clean / clean | 17 |
-| neighbour powers across two abutted instances | 380 ps each way | 609.3 ps of 760 ps used; hold +173.1 ps at FF; M9 straps joined | 15, 86b8555 |
-| placed cells | about 450,000 planned | 396,144 (see below) | 17 |
+| static IR drop, tile | 0.5% | 0.23% (VSS; VDD 0.22%) | 20 |
+| static IR drop, top | 2.0% | 1.54% VDD (10.8 mV), 1.74% VSS (12.2 mV), at register files | 20 |
+| SLVT share | at most 28% | 0% of 349,737 cells | own check, 20 |
+| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 20 |
+| timing models of the macro | 5 ps or 3% | worst arc 4.9%, 3.6%, 4.0% of the bar at SS, TT, FF | own check, 20 |
+| DRC, tile / top | no rule beyond a stock block's | pass / pass | 20 |
+| LVS, tile / top | clean | clean / clean | 20 |
+| neighbour powers across two abutted instances | 380 ps each way | 495.4 ps of 760 ps used; hold +167.2 ps at FF; M9 straps joined | 20 |
+
+Targets of release 1.1, which recovered hold and repair buffers at their
+cause (run 18 measured the causes, run 19 records the changes):
+
+| target of release 1.1 | limit | release 1.0 (run 17) | release 1.1 (run 20) |
+|---|---|---|---|
+| tile hold buffers | at most 1,900 | 3,832 | 1,524 |
+| tile placed cells | at most 20,000 | 21,906 | 19,425 |
+| top hold and rebuffer cells | at most 13,300 | 19,908 (5,772 and 14,136) | 6,076 (3,558 and 2,518) |
+| top placed cells of its own | at most 39,000 | 45,648 | 38,937 |
+| macro placed cells | at most 360,000 | 396,144 | 349,737 |
+| tile power at TT on the workload | at most 12.7 mW | 13.11 mW | 11.94 mW |
+| macro power at TT on the workload | at most 290 mW | 298.9 mW | 278.2 mW |
+
+The hold-buffer and macro counts come from `make check-buffers` on the final
+layouts, the placed cells and power from sign-off's goals.
+
+What changed and what it gained:
+
+* Hold repair at both levels may use the kit's hold buffers (HB1xp67 to
+  HB4xp67), which give about twice the delay of a BUFx2 to BUFx4 for the
+  same area. Setup and design repair still may not.
+* The tile's hold budgets count the launching cell's clock-to-output (-15 ps
+  for register-driven inputs, 150 ps for `sym_in` from the register file)
+  instead of -30 ps at every pin; at the top every tile pin had kept 76 ps
+  or more of hold slack. The tile's chain is stitched again by clock leaf
+  after the tree. The tile's hold buffers fell from 3,832 to 1,524 and its
+  power from 13.11 to 11.94 mW.
+* The top's timing-driven placement keeps none of its trial buffers, which
+  under ideal clocks had left 15,967 of them; the long nets are buffered by
+  repair with the routed top's own wire values (48% of its wire is on M7),
+  and `scan_en` has a planned tree of 289 cells in place of 818 repair
+  buffers. The top fell from 45,648 to 38,937 placed cells and the macro's
+  power from 298.9 to 278.2 mW.
+* The tile's setup slack fell from +10.8 to +2.5 ps and the flat setup slack
+  from +22.1 to +10.5 ps; both still meet the 952 ps clock with the
+  same uncertainty and derates.
 
 Size: the plan put the macro at about 450,000 placed cells, from 27,000 a
 tile and 17,000 of the top's own. The first tile synthesis showed that the
 plan counted about 60% more logic per tap product than a 12 x 11 multiplier
 with its pre-add needs (run 01), so N was set to 9, the largest accepted
-half-length. At N = 9 the macro has 396,144 placed cells: 21,906 in each
+half-length. At N = 9 the macro has 349,737 placed cells: 19,425 in each
 tile (16,330 at synthesis, the rest clock, scan, repair and hold buffers)
-and 45,648 in the top (21,726 at synthesis; the repair and hold buffers of
-the routed top make up most of the rest). That measured size replaces the
+and 38,937 in the top (21,826 at synthesis). That measured size replaces the
 planned 450,000.
 
 Open items are in `signoff/pending`; it is empty. Weaknesses that no check
@@ -67,8 +102,12 @@ fails on are listed in the run records and the integration notes: one
 mutant that only timing can see (run 13), the register files' typical-only
 model under the IR drop, power and the paths through them, the bump rows
 across the shared edge of two instances, which carry the same net 57.45 um
-apart, and the integration constraints, which name reference registers of
-this layout.
+apart, the integration constraints, which name reference registers of this
+layout, the macro model's minimum period at SS (952.0 ps), which comes from
+`scan_en` timed as a single-cycle input in the session that writes the
+models (the functional paths need 941.9 ps), and the top's design repair
+buffers (7,788 chained by repair on long nets), where planned repeater
+lines were tried and dropped (run 19).
 
 ## Hand-off
 
@@ -82,21 +121,25 @@ own models. `doc/integration.rst` is the hand-off note.
 
 ## Release
 
-Release 1.0 is commit 20a28fe. From a clean checkout of that commit, `make
-signoff SIGNOFF_ARGS=--release` (run 17) gave:
+Release 1.1 is commit 2d8a335. From a clean checkout of that commit, `make
+signoff SIGNOFF_ARGS=--release` (run 20) gave:
 
-* `signoff run signoff/nlpt_tile.toml --release`: SIGNOFF PASS, 29 checks;
+* `signoff run signoff/nlpt_tile.toml --release`: SIGNOFF PASS, 29 checks,
+  the goals for the tile's placed cells and power among them;
 * `make handoff`: every view built, and both integration constraints timing
-  the top as the flow's do (the top's rebuilt check then held the pin tables
-  and bump points equal to the committed ones);
-* `signoff run signoff/nlpt.toml --release`: SIGNOFF PASS, 32 checks;
-* `make checks`: every own check passed, the macro's Liberty models within
-  5 ps or 3% at SS, TT and FF.
+  the top as the flow's do;
+* `signoff run signoff/nlpt.toml --release`: SIGNOFF PASS, 32 checks,
+  the goals for the top's placed cells and the macro's power among them;
+* `make checks`: every own check passed, the buffer counts of release 1.1
+  and the macro's Liberty models within 5 ps or 3% at SS, TT and FF among
+  them.
 
-Nothing is open under the release bars. The commits after 20a28fe change
-only run records and documents. The first release run (run 16, commit
-86b8555) failed at the top on two recorded figures only, which were
-recorded again.
+Nothing is open under the release bars. The commits after 2d8a335 change
+only run records and documents. The first release 1.1 run (commit ce394a9)
+failed at the top only on two scan outputs without a port buffer, which the
+top's ECO stage now adds.
+
+Release 1.0 is commit 20a28fe, signed off in the same way in run 17.
 
 ## Building
 
