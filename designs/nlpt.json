@@ -50,7 +50,8 @@
       "+test=sweep_write_rst_n",
       "+test=sweep_read_rst_n",
       "+test=sweep_write_presetn",
-      "+test=sweep_read_presetn +verilator+rand+reset+2 +verilator+seed+14"
+      "+test=sweep_read_presetn +verilator+rand+reset+2 +verilator+seed+14",
+      "+test=tap_write +verilator+rand+reset+2 +verilator+seed+15"
     ]
   },
   "spec": "doc/specification.rst",

@@ -82,6 +82,8 @@ module nlpt_model
   bit     refresh = 1;
   bit     in_refresh = 0;
   bit     tap_read = 0;
+  bit     tap_write = 0;
+  int     tap_value = 0;
 
   initial begin
     for (int i = 0; i < DEPTH; i++) taken[i] = 0;
@@ -185,6 +187,7 @@ module nlpt_model
     // an edge that clears the handshake applies no transfer
     copy = !handshake_reset && req_sync != req_seen;
     if (copy) hold = acc[index];
+    if (copy && tap_write) acc_next[index] = tap_value;
     if (compute_reset) begin
       freeze = 0;
       step = 8;
@@ -282,6 +285,7 @@ module nlpt_model
       refresh = 1;
       in_refresh = 0;
       tap_read = 0;
+      tap_write = 0;
       apb_pready = 0;
       apb_pslverr = 0;
       apb_prdata = '0;
@@ -326,6 +330,7 @@ module nlpt_model
             req = !req;
             state = WAIT;
             in_refresh = 1;
+            tap_write = 0;
           end else if (apb_psel && apb_penable) begin
             if (apb_pwrite && word == 0 && !compute_seen) begin
               control = apb_pwdata & 32'h1ff1;
@@ -333,12 +338,15 @@ module nlpt_model
               state = WAIT;
               in_refresh = 0;
               tap_read = 0;
-            end else if (!apb_pwrite && word >= 10'h40 && word <= 10'h40 + N + 4 && !compute_seen) begin
+              tap_write = 0;
+            end else if (word >= 10'h40 && word <= 10'h40 + N + 4 && !compute_seen) begin
               index = int'(word) - 'h40;
               req = !req;
               state = WAIT;
               in_refresh = 0;
-              tap_read = 1;
+              tap_read = !apb_pwrite;
+              tap_write = apb_pwrite;
+              if (apb_pwrite) tap_value = int'($signed(apb_pwdata[23:0]));
             end else begin
               state = RESPOND;
               ready = 1;

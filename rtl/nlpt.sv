@@ -70,6 +70,11 @@ module nlpt
   logic                                   req_seen;
   logic [9:0]                             control;
   logic [3:0]                             index;
+  logic                                   tap_write;
+  logic [ACC_WIDTH-1:0]                   tap_value;
+  logic                                   loading;
+  logic [TAPS-1:0]                        load;
+  logic [ACC_WIDTH-1:0]                   load_value;
   logic [ACC_WIDTH-1:0]                   hold;
 
   // scan chains are stitched in the layout
@@ -169,6 +174,9 @@ module nlpt
     .freeze         (freeze),
     .step           (step),
     .leak           (leak),
+    .loading        (loading),
+    .load           (load),
+    .load_value     (load_value),
     .ring_sums      (ring_sums),
     .accumulators   (accumulators),
     .taps           (taps),
@@ -183,12 +191,17 @@ module nlpt
     .req           (req),
     .control       (control),
     .index         (index),
+    .tap_write     (tap_write),
+    .tap_value     (tap_value),
     .accumulators  (accumulators),
     .req_seen      (req_seen),
     .hold          (hold),
     .freeze        (freeze),
     .step          (step),
-    .leak          (leak)
+    .leak          (leak),
+    .loading       (loading),
+    .load          (load),
+    .load_value    (load_value)
   );
 
   nlpt_apb_regs u_apb_regs (
@@ -208,7 +221,9 @@ module nlpt
     .hold          (hold),
     .req           (req),
     .control       (control),
-    .index         (index)
+    .index         (index),
+    .tap_write     (tap_write),
+    .tap_value     (tap_value)
   );
 
   // north and south strips and the alignment beside the column

@@ -17,7 +17,9 @@ module nlpt_apb_regs
   input  logic [ACC_WIDTH-1:0] hold,
   output logic                 req,
   output logic [9:0]           control,
-  output logic [3:0]           index
+  output logic [3:0]           index,
+  output logic                 tap_write,
+  output logic [ACC_WIDTH-1:0] tap_value
 );
 
   typedef enum logic [1:0] {
@@ -40,6 +42,7 @@ module nlpt_apb_regs
   logic        tap_word;
   logic        control_write;
   logic        tap_access;
+  logic        tap_load;
   logic        control_enable;
   logic        control_clk;
   logic [31:0] control_data;
@@ -47,7 +50,7 @@ module nlpt_apb_regs
   logic [31:0] hold_data;
 
   logic unused_bits;
-  assign unused_bits = ^{apb_paddr[1:0], apb_pwdata[31:13], apb_pwdata[3:1]};
+  assign unused_bits = ^{apb_paddr[1:0], apb_pwdata[31:ACC_WIDTH]};
 
   // decode
   assign access = apb_psel & apb_penable;
@@ -58,6 +61,7 @@ module nlpt_apb_regs
 
   assign control_write = state == IDLE && !refresh && access && apb_pwrite && control_word && !compute_reset;
   assign tap_access = state == IDLE && !refresh && access && !apb_pwrite && tap_word && !compute_reset;
+  assign tap_load = state == IDLE && !refresh && access && apb_pwrite && tap_word && !compute_reset;
 
   assign control_data = {19'd0, control[9:5], control[4:1], 3'd0, control[0]};
   assign status_data = {20'd0, 4'(SHORT_HALF_LENGTH), 7'd0, compute_reset};
@@ -89,6 +93,13 @@ module nlpt_apb_regs
     end
   end
 
+  // tap value, held while its request is open
+  always_ff @(posedge pclk) begin
+    if (tap_load) begin
+      tap_value <= apb_pwdata[ACC_WIDTH-1:0];
+    end
+  end
+
   // transfer state machine
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
@@ -97,6 +108,7 @@ module nlpt_apb_regs
       refresh <= 1'b1;
       refreshing <= 1'b0;
       tap_read <= 1'b0;
+      tap_write <= 1'b0;
       index <= 4'd0;
       apb_prdata <= '0;
       apb_pready <= 1'b0;
@@ -142,17 +154,27 @@ module nlpt_apb_regs
             req <= ~req;
             refreshing <= 1'b1;
             tap_read <= 1'b0;
+            tap_write <= 1'b0;
           end else if (access) begin
             if (control_write) begin
               state <= WAIT;
               req <= ~req;
               refreshing <= 1'b0;
               tap_read <= 1'b0;
+              tap_write <= 1'b0;
             end else if (tap_access) begin
               state <= WAIT;
               req <= ~req;
               refreshing <= 1'b0;
               tap_read <= 1'b1;
+              tap_write <= 1'b0;
+              index <= 4'(word - TAP_WORD);
+            end else if (tap_load) begin
+              state <= WAIT;
+              req <= ~req;
+              refreshing <= 1'b0;
+              tap_read <= 1'b0;
+              tap_write <= 1'b1;
               index <= 4'(word - TAP_WORD);
             end else if (!apb_pwrite && control_word) begin
               state <= RESPOND;

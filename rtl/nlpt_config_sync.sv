@@ -7,12 +7,17 @@ module nlpt_config_sync
   input  logic                           req,
   input  logic [9:0]                     control,
   input  logic [3:0]                     index,
+  input  logic                           tap_write,
+  input  logic [ACC_WIDTH-1:0]           tap_value,
   input  logic [TAPS-1:0][ACC_WIDTH-1:0] accumulators,
   output logic                           req_seen,
   output logic [ACC_WIDTH-1:0]           hold,
   output logic                           freeze,
   output logic [TAPS-1:0][3:0]           step,
-  output logic [TAPS-1:0][4:0]           leak
+  output logic [TAPS-1:0][4:0]           leak,
+  output logic                           loading,
+  output logic [TAPS-1:0]                load,
+  output logic [ACC_WIDTH-1:0]           load_value
 );
 
   logic handshake_reset;
@@ -36,7 +41,7 @@ module nlpt_config_sync
     end
   end
 
-  // control and index are held stable while the request is open
+  // control, index and the tap value are held stable while the request is open
   assign apply = !handshake_reset && req_sync != req_seen;
 
   // Step and leak are held once per tap. Each selects a shifter in its tap's
@@ -52,6 +57,17 @@ module nlpt_config_sync
       leak <= {TAPS{control[9:5]}};
     end
   end
+
+  // a tap write loads its accumulator at the applying edge
+  assign loading = apply && tap_write;
+
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      load[tap] = loading && index == 4'(tap);
+    end
+  end
+
+  assign load_value = tap_value;
 
   always_ff @(posedge clk) begin
     if (apply) begin

@@ -8,6 +8,9 @@ module nlpt_lms
   input  logic                                  freeze,
   input  logic [TAPS-1:0][3:0]                  step,
   input  logic [TAPS-1:0][4:0]                  leak,
+  input  logic                                  loading,
+  input  logic [TAPS-1:0]                       load,
+  input  logic [ACC_WIDTH-1:0]                  load_value,
   input  logic [3:0][RING_WIDTH-1:0]            ring_sums,
   output logic [TAPS-1:0][ACC_WIDTH-1:0]        accumulators,
   output logic [TAP_WIDTH*SHORT_TAPS-1:0]       taps,
@@ -22,6 +25,9 @@ module nlpt_lms
 
   logic [CHAIN_WIDTH-1:0]                        chain_register;
   logic [TAPS-1:0][ACC_WIDTH-1:0]                accumulator_next;
+  logic [TAPS-1:0][ACC_WIDTH-1:0]                accumulator_update;
+  logic [TAPS-1:0][ACC_WIDTH-1:0]                accumulator_held;
+  logic [TAPS-1:0]                               held;
   logic                                          accumulator_clk;
   logic [SHORT_TAPS-1:0][TAP_WIDTH-1:0]          taps_south;
   logic [SHORT_TAPS-1:0][TAP_WIDTH-1:0]          taps_center;
@@ -70,19 +76,28 @@ module nlpt_lms
     end
   end
 
-  // accumulators, clock held while frozen
+  // accumulators, clock held while frozen unless a tap is loaded
   nlpt_clock_gate u_accumulator_gate (
     .clk         (clk),
-    .enable      (reset | ~freeze),
+    .enable      (reset | ~freeze | loading),
     .test_enable (scan_en),
     .gated_clk   (accumulator_clk)
   );
 
+  // A tap write, or the hold of the other taps while frozen, takes the
+  // place of the update. The update stays a net of its own, as in release
+  // 1.1, so that the change is made as an ECO on the released layout.
+  always_comb begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      accumulator_update[tap] = reset ? '0 : accumulator_next[tap];
+      accumulator_held[tap] = load[tap] ? load_value : accumulators[tap];
+      held[tap] = !reset && (load[tap] || freeze);
+    end
+  end
+
   always_ff @(posedge accumulator_clk) begin
-    if (reset) begin
-      accumulators <= '0;
-    end else begin
-      accumulators <= accumulator_next;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      accumulators[tap] <= held[tap] ? accumulator_held[tap] : accumulator_update[tap];
     end
   end
 
