@@ -124,9 +124,10 @@ clean-nlpt_tile:
 # the bumps' feed points on the routed top's supply straps, for the IR
 # analysis; signoff/nlpt.bumps.toml is this file, held to it by [[rebuilt]]
 .PHONY: nlpt-bumps
-nlpt-bumps: $(eco)/bumps.toml
+nlpt-bumps: $(top)/bumps.toml
+nlpt-views: $(top)/bumps.toml
 
-$(eco)/bumps.toml: $(eco)/final.def scripts/bump_points.py
+$(top)/bumps.toml: $(top)/final.def scripts/bump_points.py
 	python3 scripts/bump_points.py --def $< --out $@
 
 FORCE:

@@ -91,6 +91,16 @@ set_max_delay -ignore_clock_latency -from $held_words -to $held_takers 952
 # the held words come from pclk, which has no phase to clk
 set_false_path -hold -from $held_words -to $held_takers
 
+# The TAP write's value and flag are held while its request is open, as
+# CONTROL and the tap index are, and the clk side loads the value into its
+# accumulator at the edge that applies the request. The index selects that
+# accumulator.
+set tap_words [get_cells {u_apb_regs.tap_value* u_apb_regs.tap_write* u_apb_regs.index*}]
+set tap_takers [concat [get_cells u_lms.accumulators*] [get_pins u_lms.u_accumulator_gate.u_icg/ENA]]
+set_max_delay -ignore_clock_latency -from $tap_words -to $tap_takers 952
+# the held words come from pclk, which has no phase to clk
+set_false_path -hold -from $tap_words -to $tap_takers
+
 # the hold register is read on pclk only after the acknowledge has come back
 # through its synchronizer, two pclk edges after the last write
 set hold_register [get_cells u_config_sync.hold*]

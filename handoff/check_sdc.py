@@ -38,7 +38,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--handoff", default="handoff/nlpt_{mode}.sdc")
-    parser.add_argument("--flow", default="constraints/nlpt_{mode}.sdc constraints/nlpt_tap_write.sdc")
+    parser.add_argument("--flow", default="constraints/nlpt_{mode}.sdc")
     parser.add_argument("--netlist", default="build/nlpt/final.v")
     parser.add_argument("--spef", default="build/nlpt/final.spef")
     parser.add_argument("--sta", default="sta")
@@ -48,7 +48,7 @@ def main():
 
     runs = {(mode, kind): pattern.format(mode=mode) for mode in args.modes
             for kind, pattern in (("flow", args.flow), ("handoff", args.handoff))}
-    for path in [path for files in runs.values() for path in files.split()] + [args.netlist, args.spef]:
+    for path in list(runs.values()) + [args.netlist, args.spef]:
         if not os.path.isfile(path):
             print(f"FAIL handoff_sdc: {path} does not exist")
             return 1

@@ -1,5 +1,5 @@
 # worst slack of the routed top by port group at SS and FF, under the SDC
-# files named by SDC; prints 'sdc_slack CORNER GROUP SETUP HOLD' lines
+# named by SDC; prints 'sdc_slack CORNER GROUP SETUP HOLD' lines
 
 source flow/common/platform.tcl
 if {![info exists ::env(TILE_VIEWS)]} {
@@ -20,9 +20,7 @@ foreach corner {SS FF} {
 }
 
 set ::clock_tree_built 1
-foreach file $::env(SDC) {
-  read_sdc $file
-}
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 foreach name [array names ::clock_arrival::chosen] {
   puts "sdc_reference [string map {, { }} $name]"

@@ -35,8 +35,6 @@ foreach lib [macro_libs $corner] { read_liberty $lib }
 
 set ::clock_tree_built 1
 read_sdc constraints/nlpt_$mode.sdc
-# the TAP write's crossing, which the ECO of release 1.2 adds
-read_sdc constraints/nlpt_tap_write.sdc
 source $rc_file
 set_propagated_clock [all_clocks]
 if {$::env(SPEF) ne ""} {

@@ -43,8 +43,6 @@ if {$::env(TILE_SPEF) ne ""} {
 
 set ::clock_tree_built 1
 read_sdc constraints/nlpt_$mode.sdc
-# the TAP write's crossing, which the ECO of release 1.2 adds
-read_sdc constraints/nlpt_tap_write.sdc
 set_propagated_clock [all_clocks]
 tee -variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] || ![regexp {Found (\d+) partially} $annotation -> partly]} {

@@ -27,8 +27,6 @@ for {set lane 0} {$lane < 16} {incr lane} {
 }
 
 read_model_constraints $func_sdc $out/model_$corner.sdc
-# the TAP write's crossing, which the ECO of release 1.2 adds
-read_sdc constraints/nlpt_tap_write.sdc
 unset_case_analysis [get_ports $scan_enable]
 set_propagated_clock [all_clocks]
 

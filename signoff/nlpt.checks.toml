@@ -6,7 +6,7 @@ name = "floorplan_cell_over_tile"
 build = "make fault-cell_over_tile"
 command = "make check-floorplan-nlpt"
 says = "FAIL floorplan nlpt"
-needs = ["build/nlpt_released/placed.odb"]
+needs = ["build/nlpt/placed.odb"]
 
 [[fault]]
 name = "clock_latency_past_the_tree"
@@ -57,12 +57,3 @@ command = "make check-flat-timing-SS-func"
 says = "FAIL flat_timing SS func"
 needs = ["build/nlpt/final.v", "build/nlpt_tile/final.v",
          "build/nlpt/final.spef", "build/nlpt_tile/final.spef"]
-
-# the released top's netlist, rebuilt, no longer release 1.1's
-[[fault]]
-name = "release_start_changed"
-build = "sh -c 'echo // >> build/nlpt_released/final.v'"
-command = "make check-release-start"
-says = "FAIL release_start"
-needs = ["build/nlpt_released/final.def", "build/nlpt_released/final.v",
-         "build/nlpt_tile/final.def", "build/nlpt_tile/final.v"]

@@ -1,14 +1,10 @@
 include = ["signoff/nlpt.limits.toml", "signoff/nlpt.checks.toml", "signoff/nlpt.models.toml", "signoff/nlpt.views.toml", "signoff/nlpt.bumps.toml"]
-# Release 1.2's TAP write is an ECO on release 1.1's routed top: the design
-# is the patched copy of the RTL, model and bench (make eco-sources), and the
-# layout the ECO's (flow/nlpt/16_eco.tcl on, in build/nlpt).
-design = "build/eco/nlpt.json"
+design = "designs/nlpt.json"
 patience = 2
 
-# targets of release 1.1: the top's own placed cells, raised by the ECO's
-# ceiling of added cells, and the power of the macro at TT on the workload
-# (the hold and repair buffers and the macro's placed cells are counted by
-# make checks)
+# targets of the top's own placed cells and of the macro's power at TT on
+# the workload (the hold and repair buffers and the macro's placed cells
+# are counted by make checks)
 [[goal]]
 figure = "placed_cells"
 max = 40500
@@ -16,42 +12,6 @@ max = 40500
 [[goal]]
 figure = "power_mw"
 max = 290
-
-# targets of the ECO, against release 1.1's final top
-[[goal]]
-figure = "cells_added"
-max = 1500
-
-[[goal]]
-figure = "cells_moved"
-max = 200
-
-# recorded with the run, without a bound
-[[goal]]
-figure = "cells_removed"
-
-[[goal]]
-figure = "cells_resized"
-
-[[goal]]
-figure = "nets_rerouted"
-
-# Everything but the ECO's own cells stays as release 1.1 placed and
-# clocked it. The excepted cells are the gates and repair buffers that the
-# new logic left dead, which the ECO removes (its report
-# 16_eco_removed.txt), and the new registers of the TAP write (tap value
-# and flag), which are new sinks of the pclk tree. No released cell moved.
-[frozen]
-start = "build/nlpt_released/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_apb_regs.tap_value*", "u_apb_regs.tap_write*",
-          "_30488_", "_30842_", "_30847_", "_30848_", "_30849_", "_36963_", "_36964_", "_36965_",
-          "_36966_", "_36967_", "_36968_", "_45146_", "_45147_", "_45148_", "_45149_", "_45153_",
-          "_45155_", "_45159_", "_45178_", "_45179_", "_45180_", "_45181_", "_45182_", "hold95128",
-          "hold99912", "load_slew80954", "load_slew88842", "load_slew98263", "max_length80965",
-          "rebuffer89010", "rebuffer89099", "rebuffer89100", "rebuffer89101", "rebuffer89102",
-          "rebuffer89103", "rebuffer89104", "rebuffer89105", "rebuffer89106"]
-reason = "gates left dead by the TAP write are removed, and its registers join the pclk tree"
 
 [files]
 synth = "build/nlpt/1_synth/netlist.v"
@@ -70,11 +30,11 @@ lib = { slow = "build/nlpt_tile/abstract/nlpt_tile_SS.lib", typical = "build/nlp
 
 [[mode]]
 name = "func"
-sdc = ["constraints/nlpt_func.sdc", "constraints/nlpt_tap_write.sdc"]
+sdc = ["constraints/nlpt_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/nlpt_shift.sdc", "constraints/nlpt_tap_write.sdc"]
+sdc = ["constraints/nlpt_shift.sdc"]
 
 # The flops become scan flops and are stitched into nine chains in the
 # layout, through the tiles' own chains. The RTL declares the scan ports,

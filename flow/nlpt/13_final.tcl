@@ -4,8 +4,7 @@ source flow/nlpt/column.tcl
 source flow/nlpt/clock.tcl
 
 read_top_corners
-# the ECO stage of this flow, or that of an ECO on the released top
-read_db $build_dir/[expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "12_eco"}].odb
+read_db $build_dir/12_eco.odb
 set ::clock_tree_built 1
 read_top_constraints $func_sdc
 free_top_scan_enable $scan_enable

@@ -128,12 +128,10 @@ proc extract_top_wires {def spef} {
 # of these is a fault of the constraints, and every other warning stops the
 # stage as before.
 proc read_top_constraints {sdc} {
-  foreach file [concat [list $sdc] $::eco_sdc] {
-    tee -variable log [list read_sdc $file]
-    set log [regsub -all -line {^.*STA-(1122|3792|3793).*$} $log {}]
-    if {[regexp -nocase -line {^\[?(warning|error)} $log]} {
-      error "$file was not read cleanly, see the messages above"
-    }
+  tee -variable log [list read_sdc $sdc]
+  set log [regsub -all -line {^.*STA-(1122|3792|3793).*$} $log {}]
+  if {[regexp -nocase -line {^\[?(warning|error)} $log]} {
+    error "$sdc was not read cleanly, see the messages above"
   }
   source $::rc_file
   top_wire_rc

@@ -3,9 +3,6 @@
 set design nlpt
 set func_sdc constraints/nlpt_func.sdc
 set shift_sdc constraints/nlpt_shift.sdc
-# constraints that the TAP write ECO adds to the patched top, read after
-# each mode's own
-set eco_sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : {}}]
 
 # cells, as in the tile
 set flavours {LVT RVT}
