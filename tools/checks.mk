@@ -8,8 +8,8 @@ CHECK_THREADS ?= 3
 CHECK_TIMEOUT ?= 1800
 checks := build/checks
 
-own_checks := check-release-start check-floorplan check-slvt check-buffers check-pin-map check-reset \
-  check-scan-shift check-clock-latency check-flat-timing check-tile-models check-macro-models
+own_checks := check-floorplan check-slvt check-buffers check-pin-map check-reset check-scan-shift \
+  check-clock-latency check-flat-timing check-tile-models check-macro-models
 
 levels := nlpt_tile nlpt
 floorplan_checks := $(foreach level,$(levels),check-floorplan-$(level))
@@ -55,27 +55,16 @@ define needs
 done
 endef
 
-# The ECO starts from release 1.1's layouts, rebuilt from the committed
-# flow: the tile's and the released top's final DEF and netlist must equal
-# release 1.1's byte for byte (eco/release_1_1.sha256).
-check-release-start:
-	$(call check,release_start,$(checks)/release_start.log,\
-	  sh -c 'sha256sum -c eco/release_1_1.sha256 && echo "PASS release_start" || { echo "FAIL release_start: a rebuilt layout differs from release 1.1'"'"'s"; exit 1; }')
-
 # floorplan and scan targets, on the placed databases
 FLOORPLAN_STAGE ?= placed
 
 check-floorplan:
 	@$(MAKE) --no-print-directory -k $(floorplan_checks)
 
-# the top's floorplan is release 1.1's, which the ECO keeps
-floorplan_dir_nlpt_tile = build/nlpt_tile
-floorplan_dir_nlpt = build/nlpt_released
-
 $(floorplan_checks): check-floorplan-%:
-	$(call needs,$(floorplan_dir_$*)/$(FLOORPLAN_STAGE).odb,floorplan $*)
+	$(call needs,build/$*/$(FLOORPLAN_STAGE).odb,floorplan $*)
 	$(call check,floorplan $*,$(checks)/floorplan/$*.log,\
-	  env DESIGN=$* DB=$(floorplan_dir_$*)/$(FLOORPLAN_STAGE).odb $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_floorplan.tcl)
+	  env DESIGN=$* DB=build/$*/$(FLOORPLAN_STAGE).odb $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_floorplan.tcl)
 
 # SLVT share of the final layouts
 LAYOUT_STAGE ?= final
@@ -103,9 +92,9 @@ check-pin-map:
 # four-state reset of the top's RTL, with the kit's model of the clock gate
 cell_model_folder := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
-check-reset: build/eco/nlpt.json
+check-reset:
 	$(call check,reset,$(checks)/reset/nlpt.log,\
-	  $(POPPY) sim $(eco_rtl_files) model/fakeregfile_64x64.sv $(cell_model_folder)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(POPPY) sim $(nlpt_rtl) model/fakeregfile_64x64.sv $(cell_model_folder)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  tests/cases/nlpt_reset_tb.sv --top nlpt_reset_tb -nospecify --threads $(CHECK_THREADS))
 
 # Scan shift on each level's final netlist. A level without one yet is

@@ -1,8 +1,7 @@
 # continuous integration: function and mutants, the tile through detailed
-# placement (and on to its views, which the top reads), equivalence of its
-# netlists with the RTL, the top through the ECO's placement and routing,
-# early sign-off of both levels and the floorplan check; `make ci` ends with
-# a count of the steps
+# placement (and on to its views, which the top's placement and early run
+# read), equivalence of its netlists with the RTL, early sign-off of both
+# levels and the floorplan check; `make ci` ends with a count of the steps
 
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
@@ -28,7 +27,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-function: build/eco/nlpt.json
+ci-function:
 	signoff run signoff/nlpt.toml --only lock,design,bench,coverage,mutants --out $(ci)/nlpt -j $(CI_THREADS)
 
 ci-tile-function:
@@ -40,13 +39,11 @@ ci-tile-layout:
 ci-tile-early: ci-tile-layout
 	signoff run signoff/nlpt_tile.toml --early build/nlpt_tile/placed.def --out $(ci)/nlpt_tile.early -j $(CI_THREADS)
 
-# The top is release 1.1's routed top with release 1.2's ECO placed and
-# routed on it, so its early run reads the ECO's first database.
 ci-top-layout:
-	$(MAKE) --no-print-directory nlpt_tile-views nlpt-eco-patch
+	$(MAKE) --no-print-directory nlpt_tile-views nlpt-detail_place
 
 ci-top-early: ci-top-layout
-	signoff run signoff/nlpt.toml --early build/nlpt/16_eco.def --out $(ci)/nlpt.early -j $(CI_THREADS)
+	signoff run signoff/nlpt.toml --early build/nlpt/placed.def --out $(ci)/nlpt.early -j $(CI_THREADS)
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan

@@ -1,7 +1,6 @@
 # gatesyn tools/synth_top.tcl OUTPUT_FOLDER
-# reads RTL_FILES, THREADS, TILE_LEF and TILE_LIB_SS, and LIKE and
-# IGNORE_KEEPS if given; the tiles and the register files stay black boxes
-# with their own views
+# reads RTL_FILES, THREADS, TILE_LEF and TILE_LIB_SS; the tiles and the
+# register files stay black boxes with their own views
 
 set out [lindex $argv 0]
 file mkdir $out
@@ -21,35 +20,20 @@ read_lef $macro_lefs
 
 # design
 read_rtl -top $design -blackbox nlpt_tile -ignore_assertions $::env(RTL_FILES)
-# IGNORE_KEEPS builds through the RTL's keep attributes, which otherwise
-# hold a net of their own
-if {[info exists ::env(IGNORE_KEEPS)]} {
-  set_design_rules -same_polarity -ignore_keeps
-} else {
-  set_design_rules -same_polarity
-}
+set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-foreach sdc [concat [list $func_sdc] $eco_sdc] {
-  read_sdc -read_dir /opt/signoff $sdc
-}
+read_sdc -read_dir /opt/signoff $func_sdc
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints only name once the tree is built. A latency of zero keeps them
 # so here, where the tree would else be added to every input and taken from
 # every output.
 set_clock_latency 0 [get_clocks {clk pclk}]
 
-# A later synthesis that is to be proved against this one, or against its
-# layout, builds its operators as LIKE (this run's choices.txt) tells.
-if {[info exists ::env(LIKE)]} {
-  synthesize -stages $out/stages -like $::env(LIKE)
-} else {
-  synthesize -stages $out/stages
-}
+synthesize -stages $out/stages
 
 # results
 write_netlist $out/netlist.v
-report_choices > $out/choices.txt
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt

@@ -1,9 +1,8 @@
 # command lines of the top, nlpt, for the root Makefile: synthesis and
 # layout through detailed placement (nlpt), then the clock tree, routing, ECO
-# and the final layout with its GDS (nlpt-released). This is release 1.1's
-# top, on which release 1.2's TAP write is an ECO (top_eco.mk).
+# and the final layout with its GDS (nlpt-final)
 
-top := build/nlpt_released
+top := build/nlpt
 nlpt_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/nlpt.json"))["files"]))')
 
 # the tile's abstract and timing models (nlpt_tile.lef, nlpt_tile_SS.lib,
@@ -26,9 +25,9 @@ NLPT_ROUTE_THREADS ?= 8
 .PHONY: nlpt nlpt-synth nlpt-floorplan nlpt-scan_swap nlpt-power \
   nlpt-global_place nlpt-scan_stitch nlpt-detail_place nlpt-pin_map \
   nlpt-picture nlpt-early nlpt-clock_tree nlpt-global_route \
-  nlpt-detail_route nlpt-eco nlpt-released nlpt-released-views nlpt-signoff clean-nlpt
+  nlpt-detail_route nlpt-eco nlpt-final nlpt-views nlpt-signoff clean-nlpt
 
-nlpt: nlpt-detail_place nlpt-released-pin_map nlpt-picture
+nlpt: nlpt-detail_place nlpt-pin_map nlpt-picture
 nlpt-synth: $(top)/1_synth/netlist.v
 nlpt-floorplan: $(top)/2_floorplan.odb
 nlpt-scan_swap: $(top)/3_scan_swap.odb
@@ -36,14 +35,14 @@ nlpt-power: $(top)/4_power.odb
 nlpt-global_place: $(top)/5_global_place.odb
 nlpt-scan_stitch: $(top)/6_scan_stitch.odb
 nlpt-detail_place: $(top)/placed.def
-nlpt-released-pin_map: $(top)/pin_map.csv
+nlpt-pin_map: $(top)/pin_map.csv
 nlpt-picture: $(top)/placed.png
 nlpt-clock_tree: $(top)/9_clock_tree.odb
 nlpt-global_route: $(top)/10_global_route.odb
 nlpt-detail_route: $(top)/routed.odb
 nlpt-eco: $(top)/12_eco.odb
-nlpt-released: $(top)/final.gds $(top)/final.png
-nlpt-released-views: $(top)/abstract/nlpt.lef $(foreach corner,SS TT FF,$(top)/abstract/nlpt_$(corner).lib)
+nlpt-final: $(top)/final.gds $(top)/final.png
+nlpt-views: $(top)/abstract/nlpt.lef $(foreach corner,SS TT FF,$(top)/abstract/nlpt_$(corner).lib)
 
 # synthesis, with the tiles and register files as black boxes; gatesyn only
 # warns of a constraint that it can't apply (SDC-002), so that fails here
@@ -117,8 +116,8 @@ $(eval $(call nlpt_picture,final))
 nlpt-early: $(top)/placed.def
 	signoff run signoff/nlpt.toml --early $(top)/placed.def
 
-nlpt-signoff: build/nlpt/final.gds
+nlpt-signoff: $(top)/final.gds
 	signoff run signoff/nlpt.toml --out build/signoff/nlpt -j 4
 
 clean-nlpt:
-	rm -rf $(top) build/nlpt build/eco
+	rm -rf $(top)
