@@ -44,7 +44,41 @@ proc read_constraints {sdc} {
   if {[regexp -nocase -line {^\[?(warning|error)} $log]} {
     error "$sdc was not read cleanly, see the messages above"
   }
-  source $::rc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    check_reference clk
+  } else {
+    source $::rc_file
+  }
+}
+
+# Once the tree is built, the port budgets count from the register nearest
+# the mean clock arrival, which the constraints pick while they are read. The
+# stage must estimate or extract its wires first, since a register picked on
+# a tree without wires lay 9 ps from the mean on the tile's global routes and
+# hold repair then padded input paths that sign-off does not ask it to. The
+# stage stops when the pick lies more than 2 ps from the mean at a corner.
+set reference_bound 2.0
+
+proc check_reference {clock} {
+  set words [at_mean_arrival $clock]
+  set at [lsearch -exact $words -reference_pin]
+  if {$at < 0} {
+    error "no reference register for $clock: its tree gives no arrivals"
+  }
+  set pin [lindex $words $at+1]
+  set offsets {}
+  set worst 0.0
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set mean [::clock_arrival::mean $pins]
+    set offset [expr {[dict get $pins $pin] - $mean}]
+    lappend offsets [format "%s %+.1f ps" $corner $offset]
+    set worst [expr {max($worst, abs($offset))}]
+    set count [dict size $pins]
+  }
+  puts "reference $clock: [get_full_name $pin], [join $offsets {, }] from the mean of $count registers"
+  if {$worst > $::reference_bound} {
+    error "the reference register of $clock lies [format %.1f $worst] ps from the mean, past $::reference_bound ps"
+  }
 }
 
 # The scan enable is held by case analysis in each mode's constraints. The

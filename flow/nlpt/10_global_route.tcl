@@ -6,10 +6,7 @@ source flow/nlpt/clock.tcl
 read_top_corners
 read_db $build_dir/9_clock_tree.odb
 set ::clock_tree_built 1
-read_top_constraints $func_sdc
-free_top_scan_enable $scan_enable
-unset_dont_use $scan_flops
-set_propagated_clock [all_clocks]
+top_wires
 
 # Global route. The congestion map of each round of its overflow removal
 # goes to 10_congestion-ROUND.rpt, so that the first one shows where the
@@ -24,6 +21,10 @@ foreach category [[ord::get_db_block] getMarkerCategories] {
   if {[string match "Global route*" [$category getName]]} { odb::dbMarkerCategory_destroy $category }
 }
 estimate_parasitics -global_routing
+read_top_constraints $func_sdc
+free_top_scan_enable $scan_enable
+unset_dont_use $scan_flops
+set_propagated_clock [all_clocks]
 report_stage 10_global_route_unrepaired
 
 # repair on the global routes at SS and FF

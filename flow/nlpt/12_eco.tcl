@@ -6,16 +6,18 @@ source flow/nlpt/clock.tcl
 read_top_corners
 read_db $build_dir/routed.odb
 set ::clock_tree_built 1
+top_wires
+set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
+
+# The routed top is timed on the extraction of the routing stage, read
+# before the constraints. Each kind of miss is repaired in place at SS and FF
+# and only the changed nets are routed again, so a clean top passes through
+# unchanged.
+read_spef $build_dir/routed.spef
 read_top_constraints $func_sdc
 free_top_scan_enable $scan_enable
 unset_dont_use $scan_flops
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
-
-# The routed top is timed on the extraction of the routing stage. Each kind
-# of miss is repaired in place at SS and FF and only the changed nets are
-# routed again, so a clean top passes through unchanged.
-read_spef $build_dir/routed.spef
 set misses [timing_misses]
 # A scan chain's last flop can come to share its net with logic in the
 # repairs after placement; its scan output then gets a port buffer here.

@@ -6,9 +6,7 @@ source flow/nlpt/clock.tcl
 read_top_corners
 read_db $build_dir/12_eco.odb
 set ::clock_tree_built 1
-read_top_constraints $func_sdc
-free_top_scan_enable $scan_enable
-set_propagated_clock [all_clocks]
+top_wires
 
 # fill, every gap of every row
 filler_placement $fill_cells
@@ -30,6 +28,9 @@ exec klayout -zz -r flow/nlpt/stream.py -rd platform=$platform_dir -rd def=$buil
 
 # timing on the extracted wires at SS and FF
 extract_top_wires $build_dir/final.def $build_dir/final.spef
+read_top_constraints $func_sdc
+free_top_scan_enable $scan_enable
+set_propagated_clock [all_clocks]
 check_top_constraints [unread_inputs]
 report_top_latency $build_dir/reports/final_clock_latency.txt $interfaces [clock_taps]
 report_stage final

@@ -20,12 +20,12 @@ puts $file $text
 close $file
 
 set ::clock_tree_built 1
+top_wires
+read_spef $build_dir/final.spef
 read_top_constraints $model_sdc
 # with scan_en free the model holds the scan ports' arcs too
 free_scan_enable $scan_enable
 set_propagated_clock [all_clocks]
-
-read_spef $build_dir/final.spef
 set model $build_dir/abstract/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $model
 

@@ -10,7 +10,7 @@ free_top_scan_enable $scan_enable
 unset_dont_use $scan_flops
 # While the tree is built and balanced, every wire is estimated at the
 # values that the routed top's extraction gave its clock nets. The
-# platform's values come back with the constraints for the repairs.
+# platform's values come back for the repairs.
 set_wire_rc -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 
 set block [ord::get_db_block]
@@ -408,16 +408,17 @@ set_dont_touch [lmap inst [$block getInsts] { expr {[regexp {^(clock|pclk)_} [$i
 foreach net [clock_network_nets {clk pclk}] { $net setDoNotTouch 1 }
 
 # The port budgets count from the registers' mean clock arrival, which the
-# constraints take from the tree once it is built.
+# constraints take from the tree once it is built and its wires estimated.
 set ::clock_tree_built 1
+top_wires
+set_wire_rc -clock -layer $clock_estimate_layer
+estimate_parasitics -placement
 read_top_constraints $func_sdc
 free_top_scan_enable $scan_enable
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $clock_estimate_layer
 
 # repair at SS and FF
 set before [llength [$block getInsts]]
-estimate_parasitics -placement
 repair_design
 repair_timing -setup
 set after_setup [llength [$block getInsts]]

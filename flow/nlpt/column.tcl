@@ -126,13 +126,22 @@ proc extract_top_wires {def spef} {
 # read. The FF libraries then warn of arcs that they lack (STA-1122), and
 # the tiles' models of the pins that the top ties (STA-3792, STA-3793). None
 # of these is a fault of the constraints, and every other warning stops the
-# stage as before.
+# stage as before. The stage estimates or extracts its wires first, so that
+# the reference registers are picked on them (check_reference).
 proc read_top_constraints {sdc} {
   tee -variable log [list read_sdc $sdc]
   set log [regsub -all -line {^.*STA-(1122|3792|3793).*$} $log {}]
   if {[regexp -nocase -line {^\[?(warning|error)} $log]} {
     error "$sdc was not read cleanly, see the messages above"
   }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach clock {clk pclk} {
+      check_reference $clock
+    }
+  }
+}
+
+proc top_wires {} {
   source $::rc_file
   top_wire_rc
 }

@@ -5,15 +5,16 @@ source flow/nlpt_tile/settings.tcl
 read_corner_views $flavours $dont_use $corners
 read_db $build_dir/9_route.odb
 set ::clock_tree_built 1
+source $rc_file
+
+# The routed tile is timed on extracted wires, read before the constraints.
+# Each kind of miss is repaired in place and only the changed nets are
+# routed again, so a clean tile passes through unchanged.
+write_def $build_dir/9_route.def
+extract_wires $build_dir/9_route.def $build_dir/9_route.spef
 read_constraints $func_sdc
 free_scan_enable $scan_enable
 unset_dont_use $scan_flops
-
-# The routed tile is timed on extracted wires. Each kind of miss is repaired
-# in place and only the changed nets are routed again, so a clean tile passes
-# through unchanged.
-write_def $build_dir/9_route.def
-extract_wires $build_dir/9_route.def $build_dir/9_route.spef
 set misses [timing_misses]
 puts "eco: misses on the routed tile: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
 

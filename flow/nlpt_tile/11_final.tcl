@@ -5,8 +5,7 @@ source flow/nlpt_tile/settings.tcl
 read_corner_views $flavours $dont_use $corners
 read_db $build_dir/10_eco.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
-free_scan_enable $scan_enable
+source $rc_file
 
 # fill, every gap of every row
 filler_placement $fill_cells
@@ -24,6 +23,8 @@ exec klayout -zz -r flow/common/stream.py -rd platform=$platform_dir -rd def=$bu
 
 # timing on extracted wires at SS and FF
 extract_wires $build_dir/final.def $build_dir/final.spef
+read_constraints $func_sdc
+free_scan_enable $scan_enable
 check_constraints
 report_clock_tree final [dict keys $corners]
 report_stage final

@@ -17,9 +17,9 @@ puts $file $text
 close $file
 
 set ::clock_tree_built 1
+source $rc_file
+read_spef $build_dir/final.spef
 read_constraints $model_sdc
 # with scan_en free the model holds the arcs of both modes
 free_scan_enable $scan_enable
-
-read_spef $build_dir/final.spef
 write_timing_model -library_name ${design}_$corner $build_dir/abstract/${design}_$corner.lib

@@ -25,15 +25,16 @@ lassign [scan_restitch $scan_input $scan_output] flops leaves removed
 puts "scan chain: $flops flops stitched again over $leaves clock leaves, $removed buffers left idle removed"
 
 # The port budgets count from the registers' mean clock arrival, which the
-# constraints take from the tree once it is built.
+# constraints take from the tree once it is built and its wires estimated.
 set ::clock_tree_built 1
+source $rc_file
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 read_constraints $func_sdc
 free_scan_enable $scan_enable
-set_wire_rc -clock -layer M5
 
 # repair at SS and FF, with the scan flops free to change size and flavour
 unset_dont_use $scan_flops
-estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_hold $hold_margin

@@ -5,17 +5,18 @@ source flow/nlpt_tile/settings.tcl
 read_corner_views $flavours $dont_use $corners
 read_db $build_dir/8_cts.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
-free_scan_enable $scan_enable
-unset_dont_use $scan_flops
+source $rc_file
 
 # global route, which stops on overflow
 set_routing_layers -signal $signal_layers
 tee -file $build_dir/reports/9_congestion.txt \
   [list global_route -congestion_report_file $build_dir/reports/9_congestion.rpt -verbose]
 
-# repair on the global routes
+# repair on the global routes, whose wires give the reference register
 estimate_parasitics -global_routing
+read_constraints $func_sdc
+free_scan_enable $scan_enable
+unset_dont_use $scan_flops
 global_route -start_incremental
 repair_design
 repair_timing -setup
