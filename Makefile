@@ -63,7 +63,7 @@ nlpt_tile_rtl := rtl/nlpt_pkg.sv rtl/nlpt_sincos_pkg.sv rtl/nlpt_clock_gate.sv \
   rtl/nlpt_slicer.sv rtl/nlpt_gradient.sv rtl/nlpt_tile.sv
 nlpt_tile_settings := flow/common/platform.tcl flow/nlpt_tile/settings.tcl \
   constraints/nlpt_tile_func.sdc $(constraint_helpers)
-nlpt_tile_procs := flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl \
+nlpt_tile_procs := flow/common/stage.tcl flow/common/pins.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/spare_sites.py \
   $(layout_hooks)
 nlpt_tile_final := $(tile)/final.odb $(tile)/final.def $(tile)/final.v $(tile)/final.spef $(tile)/final.gds
 

@@ -205,13 +205,14 @@ proc scan_restitch {input output} {
     set from [[$flop findITerm QN] getNet]
   }
 
-  # buffers that fed only SI pins of the old order now drive nothing
+  # buffers that fed only SI pins of the old order now drive nothing; the
+  # spare gates, which drive nothing by design, are dont_touch
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp $::repeater_cells [[$inst getMaster] getName]]} continue
+      if {![regexp $::repeater_cells [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set loads 0
       foreach out [$inst getITerms] {
         if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue

@@ -1,6 +1,7 @@
 source flow/common/stage.tcl
 source flow/nlpt/settings.tcl
 source flow/nlpt/column.tcl
+source flow/common/spares.tcl
 
 read_views $flavours $dont_use
 read_macros
@@ -9,6 +10,7 @@ read_constraints $func_sdc
 free_top_scan_enable $scan_enable
 
 set block [ord::get_db_block]
+puts "spares: [insert_spares $spare_radius $spare_mix $spare_flops $spare_tie] groups"
 
 proc centre {object} {
   set box [$object getBBox]

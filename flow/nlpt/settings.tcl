@@ -38,6 +38,25 @@ set pin_depth 0.384
 # north_pwr_in[i] lies this far east of north_pwr_out[i], and so on the south edge
 set pair_offset 0.480
 
+# spares
+# Groups of two scan flops and the common gates in two drive strengths, the
+# two-input mux as AO22 with the group's inverter on its select, since the
+# kit has no mux cell. A group lies within 27 um of every register on its
+# clock, which leaves 3 um of the 30 um bound to legalisation.
+set spare_radius 27
+set spare_flops {SDFHx1_ASAP7_75t_R SDFHx2_ASAP7_75t_R}
+set spare_mix {
+  inv  INVx1_ASAP7_75t_R    INVx2_ASAP7_75t_R
+  buf  BUFx2_ASAP7_75t_R    BUFx4_ASAP7_75t_R
+  nand NAND2x1_ASAP7_75t_R  NAND2x2_ASAP7_75t_R
+  nor  NOR2x1_ASAP7_75t_R   NOR2x2_ASAP7_75t_R
+  aoi  AOI21xp5_ASAP7_75t_R AOI21x1_ASAP7_75t_R
+  oai  OAI21xp5_ASAP7_75t_R OAI21x1_ASAP7_75t_R
+  xor  XOR2x1_ASAP7_75t_R   XOR2x2_ASAP7_75t_R
+  mux  AO22x1_ASAP7_75t_R   AO22x2_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
 # scan
 set scan_enable scan_en
 set scan_chains 9

@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/nlpt_tile/settings.tcl
 
 read_views $flavours $dont_use
@@ -7,6 +8,7 @@ read_db $build_dir/5_global_place.odb
 read_constraints $func_sdc
 free_scan_enable $scan_enable
 
+puts "spares: [insert_spares $spare_radius $spare_mix $spare_flops $spare_tie] groups"
 puts "scan chain: [scan_stitch $scan_input $scan_output] flops"
 
 estimate_parasitics -placement
