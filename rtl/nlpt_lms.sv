@@ -84,9 +84,7 @@ module nlpt_lms
     .gated_clk   (accumulator_clk)
   );
 
-  // A tap write, or the hold of the other taps while frozen, takes the
-  // place of the update. The update stays a net of its own, as in release
-  // 1.1, so that the change is made as an ECO on the released layout.
+  // a tap write, or the hold while frozen, in place of the update
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
       accumulator_update[tap] = reset ? '0 : accumulator_next[tap];
