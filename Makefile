@@ -139,13 +139,14 @@ FORCE:
 
 handoff := build/handoff
 abutment := build/abutment
-handoff_sdc := handoff/nlpt_func.sdc handoff/nlpt_shift.sdc
 corners := SS TT FF
 
 .PHONY: handoff abutment abutment-drc abutment-timing-SS abutment-timing-FF
 
 # The extraction rules have one corner, so one SPEF of each level serves
-# SS, TT and FF, linked under each corner's name.
+# SS, TT and FF, linked under each corner's name. The integration
+# constraints are filled in from the templates in handoff/ with the
+# reference registers that the flow's constraints pick on the routed macro.
 handoff: nlpt-final nlpt-views nlpt-pin_map nlpt_tile-final
 	@mkdir -p $(handoff)
 	cp build/nlpt/final.gds $(handoff)/nlpt.gds
@@ -156,7 +157,8 @@ handoff: nlpt-final nlpt-views nlpt-pin_map nlpt_tile-final
 	  cp build/$$level/final.spef $(handoff)/$${level}_SS.spef || exit 1; \
 	  for corner in TT FF; do ln -f $(handoff)/$${level}_SS.spef $(handoff)/$${level}_$$corner.spef || exit 1; done; \
 	done
-	cp $(handoff_sdc) doc/integration.rst $(handoff)/
+	cp doc/integration.rst $(handoff)/
+	python3 handoff/reference_registers.py --out $(handoff)
 	python3 handoff/pin_tables.py --lef $(handoff)/nlpt.lef --flow-map build/nlpt/pin_map.csv --out $(handoff)
 	python3 handoff/check_sdc.py
 	cd $(handoff) && sha256sum nlpt* integration.rst > SHA256SUMS

@@ -80,18 +80,19 @@ were closed with a BUFx2_ASAP7_75t_L driver and 10 fF of load.
 
 Port budgets count from the clock edge at the macro's own registers, not
 from the clock pins. The layout took them from the register whose latency was
-nearest the mean. The integration constraints name that register of each
-clock for each mode (``-reference_pin``), so they time the netlist exactly as
-the layout did. A check run by ``make handoff`` times the routed macro with
-them and with the layout's constraints, and requires equal slack in every
-port group at SS and FF. A new layout can move the mean, and the check then
-names the registers to use. Release 1.2's ECO moved it: the constraints
-name ``u_lms.chain_register[183]`` and ``u_compute_reset_pclk_sync.meta``
-in function, and ``u_power_exchange.south_pwr_out[68]`` and
-``u_apb_regs.tap_value[15]`` in shift, for ``clk`` and ``pclk``. Both
-constraint files also hold the TAP write's crossing exceptions of release
-1.2, so that the macro's netlist timed with them meets setup inside as it
-does with the flow's.
+nearest the mean at SS and FF. The integration constraints name that register
+of each clock for each mode (``-reference_pin``), so they time the netlist
+exactly as the layout did. Every new layout can move the mean, and the
+constraints committed in ``handoff/`` therefore hold a placeholder for each
+register. ``make handoff`` finds the registers on the routed macro with the
+layout's constraints, prints each with its arrival against the mean at SS
+and FF, and writes the delivered constraints with them filled in. It stops
+if a clock has no register or a placeholder is left. A check then times the
+routed macro with the delivered constraints and with the layout's, and
+requires the same slack within 0.05 ps in every port group at SS and FF.
+Both constraint files also hold the TAP write's crossing exceptions of
+release 1.2, so that the macro's netlist timed with them meets setup inside
+as it does with the flow's.
 
 =================================  =========  =========  ====================
 ports                              clock      budget     mode
@@ -314,6 +315,5 @@ estimates:
 Open
 ----
 
-* The integration constraints name reference registers of this layout.
 * The models were not read by another timer, and the neighbour-power paths
   were not timed at TT or for hold at SS.

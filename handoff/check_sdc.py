@@ -37,7 +37,7 @@ def differs(first, second):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--handoff", default="handoff/nlpt_{mode}.sdc")
+    parser.add_argument("--handoff", default="build/handoff/nlpt_{mode}.sdc")
     parser.add_argument("--flow", default="constraints/nlpt_{mode}.sdc")
     parser.add_argument("--netlist", default="build/nlpt/final.v")
     parser.add_argument("--spef", default="build/nlpt/final.spef")

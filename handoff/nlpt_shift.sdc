@@ -23,10 +23,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Port delays count from the clock at one register of each clock, the one
-# nearest its clock's mean latency at SS and FF on the routed macro, as the
-# macro was built. A new layout can move that register away from the mean.
-set clk_outside [list -clock clk -reference_pin [get_pins {u_power_exchange.south_pwr_out\[68\]$_DFF_P_/CLK}]]
-set pclk_outside [list -clock pclk -reference_pin [get_pins {u_apb_regs.tap_value\[15\]$_DFFE_PP_/CLK}]]
+# nearest its clock's mean latency at SS and FF on the routed macro. That
+# register is found from the routed layout at hand-off, as a new layout can
+# move it away from the mean.
+set clk_outside [list -clock clk -reference_pin [get_pins {@clk_reference_pin@}]]
+set pclk_outside [list -clock pclk -reference_pin [get_pins {@pclk_reference_pin@}]]
 
 # the functional ports keep their budgets of the function mode
 set symbol_inputs [get_ports {sym_in_data[*] sym_in_valid}]
