@@ -23,3 +23,11 @@ command = "make check-tile-models-FF"
 says = "FAIL tile_models FF"
 needs = ["build/nlpt_tile/abstract/nlpt_tile_SS.lib", "build/nlpt_tile/abstract/nlpt_tile_FF.lib",
          "build/nlpt_tile/final.v", "build/nlpt_tile/final.spef"]
+
+# the spare flops of the group nearest to the most registers removed
+[[fault]]
+name = "spares_group_without_flops"
+build = "python3 tests/faults/drop_spare_group.py build/nlpt_tile/final.def"
+command = "make check-spares-nlpt_tile"
+says = "FAIL spares nlpt_tile clock clk"
+needs = ["build/nlpt_tile/final.def", "build/nlpt_tile/abstract/nlpt_tile.lef"]
