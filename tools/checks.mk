@@ -8,7 +8,7 @@ CHECK_THREADS ?= 3
 CHECK_TIMEOUT ?= 1800
 checks := build/checks
 
-own_checks := check-floorplan check-slvt check-buffers check-pin-map check-reset check-scan-shift \
+own_checks := check-floorplan check-slvt check-buffers check-spares check-pin-map check-reset check-scan-shift \
   check-clock-latency check-flat-timing check-tile-models check-macro-models
 
 levels := nlpt_tile nlpt
@@ -80,6 +80,27 @@ check-buffers:
 	$(call needs,build/nlpt_tile/$(LAYOUT_STAGE).def build/nlpt/$(LAYOUT_STAGE).def,buffers)
 	$(call check,buffers,$(checks)/buffers.log,\
 	  python3 scripts/check_buffers.py --tile build/nlpt_tile/$(LAYOUT_STAGE).def --top build/nlpt/$(LAYOUT_STAGE).def)
+
+# spare-cell groups of the final layouts, with the cells' sizes and pins
+# from the kit's LEFs and the macros' abstracts
+kit_lef := $(FLOW_HOME)/platforms/asap7/lef
+spare_lefs = $(addprefix $(kit_lef)/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef) $(TILE_VIEWS)/nlpt_tile.lef
+
+spare_checks := check-spares-nlpt_tile check-spares-nlpt
+spare_option_nlpt_tile := --tile
+spare_option_nlpt := --top
+
+.PHONY: $(spare_checks)
+
+check-spares:
+	@$(MAKE) --no-print-directory -k $(spare_checks)
+
+$(spare_checks): check-spares-%:
+	$(call needs,build/$*/$(LAYOUT_STAGE).def $(kit_lef)/asap7_tech_1x_201209.lef $(spare_lefs),spares $*)
+	$(call check,spares,$(checks)/spares/$*.log,\
+	  python3 scripts/check_spares.py $(spare_option_$*) build/$*/$(LAYOUT_STAGE).def \
+	  --tech $(kit_lef)/asap7_tech_1x_201209.lef --lef $(spare_lefs) --registers $(checks)/spares/$*_registers.tsv)
 
 # north and south pins of the final DEF and LEF against the pin map
 TOP_LEF ?= build/nlpt/abstract/nlpt.lef
