@@ -6,6 +6,17 @@ source flow/nlpt/clock.tcl
 read_top_corners
 read_db $build_dir/9_clock_tree.odb
 set ::clock_tree_built 1
+
+# The constraints are read on the placement's wire estimate, ahead of the
+# global route, whose routes follow the timing: read after it, they left
+# setup 60 ps worse before repair and hold short after detailed routing.
+top_wires
+set_wire_rc -clock -layer $clock_estimate_layer
+estimate_parasitics -placement
+read_top_constraints $func_sdc
+free_top_scan_enable $scan_enable
+unset_dont_use $scan_flops
+set_propagated_clock [all_clocks]
 top_wires
 
 # Global route. The congestion map of each round of its overflow removal
@@ -21,10 +32,6 @@ foreach category [[ord::get_db_block] getMarkerCategories] {
   if {[string match "Global route*" [$category getName]]} { odb::dbMarkerCategory_destroy $category }
 }
 estimate_parasitics -global_routing
-read_top_constraints $func_sdc
-free_top_scan_enable $scan_enable
-unset_dont_use $scan_flops
-set_propagated_clock [all_clocks]
 report_stage 10_global_route_unrepaired
 
 # repair on the global routes at SS and FF

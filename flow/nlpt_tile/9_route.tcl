@@ -5,18 +5,23 @@ source flow/nlpt_tile/settings.tcl
 read_corner_views $flavours $dont_use $corners
 read_db $build_dir/8_cts.odb
 set ::clock_tree_built 1
+
+# constraints on the placement's wire estimate, ahead of the global route,
+# whose routes follow the timing
 source $rc_file
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+read_constraints $func_sdc
+free_scan_enable $scan_enable
+unset_dont_use $scan_flops
 
 # global route, which stops on overflow
 set_routing_layers -signal $signal_layers
 tee -file $build_dir/reports/9_congestion.txt \
   [list global_route -congestion_report_file $build_dir/reports/9_congestion.rpt -verbose]
 
-# repair on the global routes, whose wires give the reference register
+# repair on the global routes
 estimate_parasitics -global_routing
-read_constraints $func_sdc
-free_scan_enable $scan_enable
-unset_dont_use $scan_flops
 global_route -start_incremental
 repair_design
 repair_timing -setup
