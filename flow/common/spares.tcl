@@ -105,7 +105,11 @@ proc spare_group {group clock x y mix flops tie registers} {
     set inst [odb::dbInst_create $block $master ${prefix}_flop_$size]
     [$inst findITerm CLK] connect $clock_net
     [$inst findITerm D] connect $low_net
+    # the planned scan enable tree holds its nets dont_touch
+    set held [$enable_net isDoNotTouch]
+    $enable_net setDoNotTouch 0
     [$inst findITerm SE] connect $enable_net
+    $enable_net setDoNotTouch $held
     lappend placed $inst
     incr size
   }
@@ -140,6 +144,104 @@ proc spare_group {group clock x y mix flops tie registers} {
     if {$offset > $width} {
       set offset 0.0
       incr row
+    }
+  }
+}
+
+# Registers moved by repair and legalisation after the groups were placed
+# can end beyond the bound. Each one beyond it gets a group of its own, by
+# the same cover, whose flops join the chain next to the nearest chained
+# flop on their clock. Returns the number of groups added.
+proc repair_spare_cover {bound radius mix flops tie} {
+  set block [ord::get_db_block]
+  set registers {}
+  set spares {}
+  set groups 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm SI] eq "NULL"} continue
+    set clock [spare_clock_port [[$inst findITerm CLK] getNet]]
+    lassign [spare_centre $inst] x y
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> group]} {
+      dict lappend spares $clock [list $x $y]
+      set groups [expr {max($groups, [scan $group %d] + 1)}]
+    } else {
+      lappend registers [list $inst $clock $x $y]
+    }
+  }
+
+  set file [open $::build_dir/reports/spare_uncovered.txt w]
+  set uncovered 0
+  foreach register $registers {
+    lassign $register inst clock x y
+    set nearest inf
+    foreach place [expr {[dict exists $spares $clock] ? [dict get $spares $clock] : {}}] {
+      lassign $place sx sy
+      set nearest [expr {min($nearest, abs($sx - $x) + abs($sy - $y))}]
+    }
+    if {$nearest > $bound} {
+      puts $file "$clock $x $y"
+      incr uncovered
+    }
+  }
+  close $file
+  if {!$uncovered} { return 0 }
+  exec python3 flow/common/spare_sites.py $::build_dir/reports/spare_uncovered.txt \
+    $::build_dir/reports/spare_added_sites.txt --radius $radius >@ stdout 2>@ stderr
+
+  set file [open $::build_dir/reports/spare_added_sites.txt]
+  set sites [split [string trim [read $file]] \n]
+  close $file
+  set added 0
+  foreach site $sites {
+    lassign $site clock x y
+    set group [format %02d [expr {$groups + $added}]]
+    spare_group $group $clock $x $y $mix $flops $tie $registers
+    foreach inst [$block getInsts] {
+      if {[string match spare_${group}_flop_* [$inst getName]]} {
+        spare_chain $inst $clock $registers
+      }
+    }
+    incr added
+  }
+  return $added
+}
+
+# A new spare flop goes into the chain right after the nearest register on
+# its clock whose output shifts into another register's SI.
+proc spare_chain {flop clock registers} {
+  lassign [spare_centre $flop] x y
+  set best {}
+  set distance inf
+  foreach register $registers {
+    lassign $register inst on rx ry
+    if {$on ne $clock} continue
+    set gap [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$gap >= $distance} continue
+    set next {}
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && ![[[$iterm getInst] getMaster] isBlock]} {
+        set next $iterm
+      }
+    }
+    if {$next eq ""} continue
+    set best [list $inst $next]
+    set distance $gap
+  }
+  if {![llength $best]} { error "no chained register on $clock for [$flop getName]" }
+  lassign $best before after
+  $after disconnect
+  [$flop findITerm SI] connect [[$before findITerm QN] getNet]
+  set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+  [$flop findITerm QN] connect $net
+  $after connect $net
+}
+
+# the groups stay where legalisation put them
+proc hold_spares {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
     }
   }
 }

@@ -224,14 +224,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [centre $scan_input] x y
 
   # The element nearest the output port, which sits beside the input port,
-  # is kept for the end, so that both ends of the chain are short.
+  # is kept for the end, so that both ends of the chain are short. A spare
+  # flop never ends a chain: sign-off takes one with its D tied for logic at
+  # the port.
   set scan_output [$block findBTerm "scan_out\[$chain\]"]
   lassign [centre $scan_output] px py
   set final {}
   if {[llength $left] > 1} {
     set distances [lmap candidate $left {
       lassign [centre [lindex $candidate 1]] cx cy
-      expr {abs($cx - $px) + abs($cy - $py)}
+      set insts [lindex $candidate 2]
+      set spare [expr {[llength $insts] && [string match spare_* [[lindex $insts end] getName]]}]
+      expr {$spare ? inf : abs($cx - $px) + abs($cy - $py)}
     }]
     set last [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]]
     set final [lindex $left $last]

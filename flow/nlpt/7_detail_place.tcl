@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source flow/common/spares.tcl
 source flow/nlpt/settings.tcl
 source flow/nlpt/column.tcl
 
@@ -22,6 +23,11 @@ foreach driver $repeater_lines {
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# spare groups for registers moved past the bound, then every group held
+puts "spares: [repair_spare_cover $spare_bound $spare_radius $spare_mix $spare_flops $spare_tie] groups added"
+detailed_placement
+hold_spares
 global_connect
 
 estimate_parasitics -placement

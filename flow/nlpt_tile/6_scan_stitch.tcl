@@ -9,7 +9,8 @@ read_constraints $func_sdc
 free_scan_enable $scan_enable
 
 puts "spares: [insert_spares $spare_radius $spare_mix $spare_flops $spare_tie] groups"
-puts "scan chain: [scan_stitch $scan_input $scan_output] flops"
+# a spare flop, with its D tied, never ends the chain
+puts "scan chain: [scan_stitch $scan_input $scan_output {spare_*}] flops"
 
 estimate_parasitics -placement
 check_scan_chain $scan_input $scan_output

@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source flow/common/spares.tcl
 source flow/common/scan.tcl
 source flow/nlpt_tile/settings.tcl
 
@@ -13,6 +14,11 @@ buffer_ports
 repair_design
 repair_timing -setup
 detailed_placement
+
+# spare groups for registers moved past the bound, then every group held
+puts "spares: [repair_spare_cover $spare_bound $spare_radius $spare_mix $spare_flops $spare_tie] groups added"
+detailed_placement
+hold_spares
 global_connect
 
 estimate_parasitics -placement

@@ -61,21 +61,24 @@ set pin_table {
 # spares
 # Groups of two scan flops and the common gates in two drive strengths, the
 # two-input mux as AO22 with the group's inverter on its select, since the
-# kit has no mux cell. A group lies within 27 um of every register on its
-# clock, which leaves 3 um of the 30 um bound to legalisation.
+# kit has no mux cell. LVT, since a swap of flavour changes the base layers.
+# A group lies within 27 um of every register on its clock once placed, and
+# registers that repair and legalisation move past 28 um get a group of
+# their own, which leaves 2 um of the 30 um bound to the later stages.
 set spare_radius 27
-set spare_flops {SDFHx1_ASAP7_75t_R SDFHx2_ASAP7_75t_R}
+set spare_bound 28
+set spare_flops {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L}
 set spare_mix {
-  inv  INVx1_ASAP7_75t_R    INVx2_ASAP7_75t_R
-  buf  BUFx2_ASAP7_75t_R    BUFx4_ASAP7_75t_R
-  nand NAND2x1_ASAP7_75t_R  NAND2x2_ASAP7_75t_R
-  nor  NOR2x1_ASAP7_75t_R   NOR2x2_ASAP7_75t_R
-  aoi  AOI21xp5_ASAP7_75t_R AOI21x1_ASAP7_75t_R
-  oai  OAI21xp5_ASAP7_75t_R OAI21x1_ASAP7_75t_R
-  xor  XOR2x1_ASAP7_75t_R   XOR2x2_ASAP7_75t_R
-  mux  AO22x1_ASAP7_75t_R   AO22x2_ASAP7_75t_R
+  inv  INVx1_ASAP7_75t_L    INVx2_ASAP7_75t_L
+  buf  BUFx2_ASAP7_75t_L    BUFx4_ASAP7_75t_L
+  nand NAND2x1_ASAP7_75t_L  NAND2x2_ASAP7_75t_L
+  nor  NOR2x1_ASAP7_75t_L   NOR2x2_ASAP7_75t_L
+  aoi  AOI21xp5_ASAP7_75t_L AOI21x1_ASAP7_75t_L
+  oai  OAI21xp5_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+  xor  XOR2x1_ASAP7_75t_L   XOR2x2_ASAP7_75t_L
+  mux  AO22x1_ASAP7_75t_L   AO22x2_ASAP7_75t_L
 }
-set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie TIELOx1_ASAP7_75t_L
 
 # scan
 set scan_enable scan_en
