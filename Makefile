@@ -53,6 +53,21 @@ $(2:.def=.png): build/$(1)/$(notdir $(2:.def=))_picture.stamp
 	  || { tail -n 20 build/$(1)/logs/$(notdir $(2:.def=))_picture.log; exit 1; }
 endef
 
+# $(call spare_picture,LEVEL): the final layout with its spare groups marked
+define spare_picture
+build/$(1)/spares_picture.stamp: build/$(1)/final.def flow/common/spare_picture.tcl flow/common/platform.tcl flow/$(1)/settings.tcl FORCE
+	$$(call stamp,$$^,)
+
+build/$(1)/spares.png: build/$(1)/spares_picture.stamp
+	@mkdir -p build/$(1)/logs
+	@QT_QPA_PLATFORM=offscreen DESIGN=$(1) DEF=build/$(1)/final.def IMAGE=$$@ \
+	  openroad -gui -no_splash -exit flow/common/spare_picture.tcl > build/$(1)/logs/spares_picture.log 2>&1 \
+	  || { tail -n 20 build/$(1)/logs/spares_picture.log; exit 1; }
+endef
+
+.PHONY: spare-pictures
+spare-pictures: build/nlpt_tile/spares.png build/nlpt/spares.png
+
 # nlpt_tile
 # nlpt_tile runs through detailed placement; the clock tree, routing, ECO,
 # final layout and the views for the top follow in their own targets.
@@ -109,6 +124,8 @@ $(eval $(call stage,nlpt_tile,9_route,$(tile)/8_cts.odb,$(tile)/9_route.odb))
 $(eval $(call stage,nlpt_tile,10_eco,$(tile)/9_route.odb flow/common/extract.tcl,$(tile)/10_eco.odb))
 $(eval $(call stage,nlpt_tile,11_final,$(tile)/10_eco.odb flow/common/extract.tcl flow/common/stream.py,$(nlpt_tile_final)))
 $(eval $(call picture,nlpt_tile,$(tile)/final.def))
+$(eval $(call spare_picture,nlpt_tile))
+$(eval $(call spare_picture,nlpt))
 $(eval $(call stage,nlpt_tile,12_abstract,$(tile)/final.odb,$(tile)/abstract/nlpt_tile.lef))
 $(foreach corner,SS TT FF,$(eval $(call timing_model,nlpt_tile,13_timing_model,$(tile)/final.odb $(tile)/final.spef,$(corner))))
 
