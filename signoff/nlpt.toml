@@ -2,12 +2,12 @@ include = ["signoff/nlpt.limits.toml", "signoff/nlpt.checks.toml", "signoff/nlpt
 design = "designs/nlpt.json"
 patience = 2
 
-# targets of the top's own placed cells and of the macro's power at TT on
-# the workload (the hold and repair buffers and the macro's placed cells
-# are counted by make checks)
+# targets of the top's own placed cells, 40,500 and the 1,672 of its spare
+# groups, and of the macro's power at TT on the workload (the hold and
+# repair buffers and the macro's placed cells are counted by make checks)
 [[goal]]
 figure = "placed_cells"
-max = 40500
+max = 42172
 
 [[goal]]
 figure = "power_mw"

@@ -68,11 +68,16 @@ load_ff = 10
 [power]
 mode = "func"
 
-# targets of release 1.1: the tile's placed cells, and its power at TT on
-# the workload (the hold buffers are counted by make checks)
+# targets: the tile's placed cells, at most 20,000 and the 152 of its spare
+# groups, its setup slack, and its power at TT on the workload (the hold
+# buffers are counted by make checks)
 [[goal]]
 figure = "placed_cells"
-max = 20000
+max = 20152
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.008
 
 [[goal]]
 figure = "power_mw"
