@@ -180,3 +180,122 @@ the RTL or the constraints. It found three faults in the documents.
        relying on freeze writes CONTROL again first.
      - Bench run ``tap_write``, ``presetn`` with the access kept, which
        expects the redone write.
+
+Spare cells (release 1.3)
+-------------------------
+
+The spare plan of release 1.3 (*thornback-nlpt specification*, Spare cells)
+had a review of the same kind, in one pass given only the requirements and
+the plan: the counts and shares recomputed from the floorplan, the spare
+flops' clocking, reset and scan, the tie cells, and late changes worked
+through the mix. It found eleven faults in the plan as first written, and
+agreed that the top cannot meet the 2% share with the 30 um reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan said a change could be made on the upper metals alone. A
+       spare XOR2 put into a tile net has its pins on M1 and its inputs on
+       the group's tie net on M1 and M2, and the tile routes only M1 to M5.
+     - high
+     - The plan says a change keeps the base layers and may use every metal
+       and via layer.
+     - Wording; the next ECO's sign-off configuration, whose frozen table
+       keeps the base layers.
+   * - S2
+     - RVT spares "swapped to LVT in place": the flavour is set by implant
+       layers, so a swap changes the base layers, and an RVT SDFHx1 is
+       about 24 ps slower clock-to-output at SS than the LVT one.
+     - high
+     - Every spare cell is LVT (about 27 nW of leakage a group at TT).
+     - ``flow/*/settings.tcl``; the SLVT share check, since LVT has no cap.
+   * - S3
+     - The plan said the tile's spares could add or move a pipeline
+       register. A stage on the 12-bit phase and the 32-bit symbol needs 44
+       flops, against 16 in the whole tile, spread over 80 um.
+     - high
+     - The plan limits the tile's spares to one or two register bits
+       locally; a stage across a word is a functional ECO.
+     - Wording.
+   * - S4
+     - "Own clock" was not defined. A clk register beside the APB file has
+       a pclk spare flop as its nearest, and the gated registers hang on
+       clock-gate outputs while the spares hang on the ungated tree.
+     - medium
+     - Own clock is the clock port that the clock pin reaches through the
+       tree and the clock gates; the bound is to the nearest spare flop on
+       that clock, and the nearest of any clock is reported. A change to a
+       gated register keeps its value with a spare mux or moves the clock
+       pin.
+     - ``make check-spares`` (``scripts/check_spares.py``), with the
+       planted fault that removes a group's flops.
+   * - S5
+     - One TIELOx1 drives 38 pins a group, on a dont_touch net, and every
+       change cuts one branch of it.
+     - medium
+     - Kept: the kit gives TIELOx1 no capacitance or fanout limit, and
+       sign-off's electrical check passes on these nets. A tie cell a gate
+       would add 17 cells a group, 1,500 at the top, over a share that is
+       already missed.
+     - Sign-off's electrical check at both levels.
+   * - S6
+     - The mux takes the group's inverter on its select, so a group gives
+       two inverters or two muxes, not both, and has no tie-high; a new APB
+       bit with enable, reset and read-back uses both AO22s, both
+       inverters and a NAND2.
+     - low
+     - The plan states what one group can build and that a second bit
+       borrows from a neighbouring group. No cell was added, since the
+       top's share is already over its bound.
+     - Wording.
+   * - S7
+     - A group placed at a register's site after global placement can be
+       moved 3 to 5 um by repair and legalisation, and so can the
+       registers; the 3 um margin was not protected.
+     - low
+     - After legalisation every register past 28 um gets a group of its
+       own, and the groups are then held FIRM. The first top without this
+       step had one register at 32.2 um.
+     - ``make check-spares`` on the final layouts (run 24).
+   * - S8
+     - The plan's figures: the column is 621 um, not 667, with 15 channels,
+       not 17; a line of groups at 27 um reach needs seven, not six, in the
+       tile.
+     - low
+     - Corrected in the plan.
+     - Wording.
+   * - S9
+     - The spares add SE loads to the planned scan-enable tree and flops to
+       the chains, and a spare flop last in a chain would sit at a scan
+       output.
+     - low
+     - The plan states the SE count with the spares and that no chain ends
+       on a spare flop; sign-off took one with its D tied for logic at
+       ``scan_out[8]`` in a first layout.
+     - The scan-shift simulation on the chains as built; sign-off's
+       electrical check (port buffers).
+   * - S10
+     - Spare names were not fixed, and a frozen table's except list and an
+       ECO match them by name; an ECO cannot rewire a dont_touch cell.
+     - low
+     - Names are ``spare_NN_TYPE_S``; an ECO clears dont_touch on a spare
+       before it rewires it.
+     - The spare check, which finds the groups by these names.
+   * - S11
+     - The release's cell targets: 16 tiles of 20,000 and a top of 40,500
+       are 360,500, over the macro's 360,000, and utilization with and
+       without the spares was not given.
+     - low
+     - The run record gives the macro's count with all spares and the
+       tile's utilization with and without them.
+     - ``make check-buffers`` and the run record of release 1.3.
+
+The plan's own miss, the top's share, stands as a listed miss with its
+figure in the run record and the README.
