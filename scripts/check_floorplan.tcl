@@ -66,13 +66,20 @@ if {$design eq "nlpt_tile"} {
     fail "the settings give a utilization of [expr {100 * $utilization}]%, not $target%"
   }
   set area 0.0
+  set spare_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[is_physical $master]} continue
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set cell [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {$area + $cell}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $cell}]
+    }
   }
-  set measured [expr {100 * $area / ([um [$core dx]] * [um [$core dy]])}]
-  set line [format "utilization %.1f%% (target %.0f%%, %.0f to %.0f%%)" $measured $target \
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set measured [expr {100 * $area / $core_area}]
+  set line [format "utilization %.1f%% with the spares, %.1f%% without (target %.0f%%, %.0f to %.0f%%)" \
+    $measured [expr {100 * ($area - $spare_area) / $core_area}] $target \
     [expr {$target - $tolerance}] [expr {$target + $tolerance}]]
   if {abs($measured - $target) > $tolerance} {
     fail $line
