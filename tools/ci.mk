@@ -53,7 +53,8 @@ ci-floorplan:
 # with synthesis's stages as hints, then the stitched netlist against the
 # synthesized one, register by register with scan_en held at 0. The scan
 # output is taken off both sides of the second proof, since only the stitched
-# netlist drives it. The checker refuses paths through links and inputs in its
+# netlist drives it, and so are the spare cells, whose flops have no partner.
+# The checker refuses paths through links and inputs in its
 # own folder, so it runs in the real build folder with the inputs one below.
 eq_tile = $(realpath build)/ci/equivalence/nlpt_tile
 eq_libs = $(shell FLOW_HOME=$(FLOW_HOME) tclsh scripts/print_libs.tcl SS LVT RVT)
@@ -68,7 +69,8 @@ ci-tile-equivalence: ci-tile-layout
 	  $(LAYPNR) -threads 4 -no_splash -exit scripts/write_netlist.tcl > $(eq_tile)/netlist.log 2>&1 \
 	  || { tail -n 20 $(eq_tile)/netlist.log; exit 1; }
 	python3 scripts/remove_port.py $(eq_tile)/in/synth.v nlpt_tile scan_out $(eq_tile)/in/synth_noscan.v
-	python3 scripts/remove_port.py $(eq_tile)/in/stitched_full.v nlpt_tile scan_out $(eq_tile)/in/stitched.v
+	python3 scripts/remove_port.py $(eq_tile)/in/stitched_full.v nlpt_tile scan_out $(eq_tile)/in/stitched_scan.v
+	python3 scripts/remove_spares.py $(eq_tile)/in/stitched_scan.v $(eq_tile)/in/stitched.v
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/rtl.v', 'in/rtl.v.boxes']"; \
 	  echo "  - ['in/synth.v', 'in/rtl.v.boxes']"; \
