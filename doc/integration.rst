@@ -153,16 +153,16 @@ used and are left open.
 Both ends of a pair are registers inside the macros, clocked at T0+3 on the
 sending side and T0+4 on the receiving side. Timed on the macro's own models,
 two abutted instances on one ``clk`` of 952 ps with their pins joined by no
-wire have these slacks (release 1.2, run 23):
+wire have these slacks (release 1.3, run 25):
 
 ===========================  ==============  ==============
 direction                    setup, SS       hold, FF
 ===========================  ==============  ==============
-north to south               +421.6 ps       +172.1 ps
-south to north               +465.2 ps       +168.5 ps
+north to south               +400.1 ps       +183.0 ps
+south to north               +441.5 ps       +166.0 ps
 ===========================  ==============  ==============
 
-The two sides together take 500.4 ps of the cycle at most, against the 760 ps
+The two sides together take 521.9 ps of the cycle at most, against the 760 ps
 that the budgets of 380 ps allow.
 
 Ring closure at the ends of the stack
@@ -198,36 +198,34 @@ Clocks
 ``clk`` and ``pclk`` enter at the southwest corner. Inside the macro each
 runs on its own balanced tree, and the models give its latency as clock tree
 paths, from an ideal edge at the pin to the earliest and latest register
-(release 1.2, run 23):
+(release 1.3, run 25):
 
 =======  ================  ================  ====================
 corner   ``clk`` ps        ``pclk`` ps       ``clk`` min. period
 =======  ================  ================  ====================
-SS       487.4 to 571.7    497.8 to 520.9    952.0 ps
-TT       385.0 to 450.4    367.3 to 385.1    683.1 ps
-FF       320.1 to 380.4    288.1 to 304.4    521.6 ps
+SS       501.0 to 568.1    514.2 to 532.2    952.0 ps
+TT       394.0 to 451.2    377.7 to 391.8    710.1 ps
+FF       327.3 to 383.4    296.7 to 309.0    529.4 ps
 =======  ================  ================  ====================
 
 The minimum period at SS is not a functional figure. The session that
 writes the models times ``scan_en`` as a single-cycle input (see Scan), and
-its path to tile 0's ``scan_en`` pin then misses one cycle by 419 ps at SS.
-With ``scan_en`` static, as in function, the top's own paths need 906.9 ps
-and the tiles' 941.9 ps.
+its paths to the tiles' ``scan_en`` pins then set that period.
+With ``scan_en`` static, as in function, the tiles' registers need 943.9 ps
+(the tile model's minimum period at SS).
 
-The port registers alone span 516.1 to 554.5 ps at SS (mean 531.8 ps) and
-337.0 to 359.5 ps at FF (mean 346.8 ps) for ``clk``, and 509.7 to 520.9 ps
-and 293.7 to 304.5 ps for ``pclk``, with the routed macro's parasitics. The
-TAP write's value registers of release 1.2 are ``pclk`` port registers too,
-on the leaves of the released ``pclk`` tree.
+The port registers alone span 528.4 to 563.4 ps at SS (mean 545.2 ps) and
+344.3 to 366.0 ps at FF (mean 354.2 ps) for ``clk``, and 525.7 to 531.8 ps
+and 302.2 to 308.9 ps for ``pclk``, with the routed macro's parasitics.
 
 The chip's registers that meet the macro's ports must be clocked as if they
 lay inside it. The port budgets count from the macro's port registers, so
 the chip's tree must bring its own registers' edges to the ``clk`` pin's
-arrival plus the port registers' mean latency, 531.2 ps at SS and 346.5 ps
+arrival plus the port registers' mean latency, 545.2 ps at SS and 354.2 ps
 at FF, and any offset from that comes out of the budgets above. Between
 abutted instances, a difference in ``clk`` arrival at their pins moves the
 neighbour-power paths. It must stay below the smallest slack in the table of
-the previous section, 168.5 ps by the models with no chip wire, and should be
+the previous section, 166.0 ps by the models with no chip wire, and should be
 kept to a few tens of picoseconds so that the chip's own uncertainty fits.
 
 Supply and bumps
@@ -275,19 +273,31 @@ have only an inverted output, so a pattern leaves inverted after an odd count
 of flops. ``scan_en`` must be 0 in function.
 
 The models keep the arcs that the functional session gives ``scan_en``, a
-setup arc to ``clk`` of up to 0.86 ns and a hold arc of up to 0.39 ns at
-SS, and release 1.2 leaves them so. A Liberty model holds one set of arcs
+setup arc to ``clk`` of up to 0.82 ns and a hold arc of up to 0.43 ns at
+SS, and release 1.3 leaves them so. A Liberty model holds one set of arcs
 for all modes, ``scan_en`` switches only between shift and capture while the
 tester holds both clocks, and in neither mode's constraints does it switch
 under a running clock: function holds it at 0 and shift at 1. Its arcs are
 therefore right as delays and wrong only as a one-cycle requirement, and they
 set the model's minimum period of ``clk`` at SS (952.0 ps), where the
-functional paths need 941.9 ps. The layout times the same paths over four
+tiles' functional paths need 943.9 ps. The layout times the same paths over four
 ``clk`` cycles. The chip must hold ``scan_en`` at 0 by case analysis in its
 functional constraints, as the macro's own do, so that neither the arcs nor
 that period bind ``clk``. In its scan constraints it times ``scan_en``
 against the 5 ns shift clock, which the arcs meet, or gives it the four
 cycles that the layout assumes.
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for later changes on the metal and
+via layers (*thornback-nlpt specification*, Spare cells): 8 groups in each
+tile and 88 in the top, 4,104 cells in the macro. They are instances named
+``spare_NN_TYPE_S`` in both netlists, with their inputs tied low and their
+outputs open. Their flops are on ``clk`` or ``pclk`` and in the scan chains,
+so a pattern passes through them, and capture loads 0 into them. A tool that
+counts unloaded cells or flops without fan-out will find them; they are
+there by design.
 
 Register files
 --------------
