@@ -309,3 +309,23 @@ sign-off deck's markers in rules that stock blocks do not break.
      - 0
      - 0
      - 108,531
+   * - 24
+     - nlpt_tile
+     - c137b6d
+     - both levels from synthesis with spares and the reference on wires, sign-off (working build)
+     - +8.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 4,455
+   * - 24
+     - nlpt
+     - c137b6d
+     - both levels from synthesis with spares and the reference on wires, sign-off (working build)
+     - +44.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 108,531
