@@ -248,7 +248,7 @@ uniform grid across the stack.
 
 The static IR-drop limit is 2.5% of the supply, 0.5% inside the tile and
 2.0% in the macro down to the tiles' pins. Sign-off's IR check on the
-layout of release 1.1 (run 20) gives 1.54% on VDD and 1.74% on VSS, with
+layout of release 1.3 (run 25) gives 1.56% on VDD and 1.75% on VSS, with
 1.8 mW for each register file.
 
 Resets
