@@ -329,3 +329,23 @@ sign-off deck's markers in rules that stock blocks do not break.
      - 0
      - 0
      - 108,531
+   * - 25
+     - nlpt_tile
+     - 7bc80e9
+     - make signoff --release, clean checkout, PASS (release 1.3)
+     - +8.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 4,455
+   * - 25
+     - nlpt
+     - 7bc80e9
+     - make signoff --release, clean checkout, PASS (release 1.3)
+     - +44.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 108,531

@@ -18,87 +18,126 @@ are in `doc/`. The tools and which one runs each step are in
 
 ## Sign-off state
 
-The design is **signed off and released as 1.2**. Release 1.2 adds the TAP
-write for the host, made as a functional ECO on release 1.1's routed top
-(below). One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
-commit 3f5065e (run 23) rebuilt the tile and release 1.1's top, both
-equal to release 1.1 byte for byte, patched the top, and gave SIGNOFF PASS at
-`nlpt_tile` and at `nlpt` under the release bars, with `frozen` judged at the
-top. The hand-off views were built, and every own check passed on the same
-layouts; `signoff/pending` is empty. Releases 1.1 (commit 2d8a335, run 20)
-and 1.0 (commit 20a28fe, run 17) stay buildable from their commits. Figures
-below come from run 23 unless the row names another run.
+The design is **signed off and released as 1.3**, with one listed miss of
+its own (below). Release 1.3 implements both levels again from synthesis,
+with the TAP write of release 1.2 in the RTL, spare cells at both levels,
+and the port budgets' reference registers picked on estimated wires. One
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+7bc80e9 (run 25) gave SIGNOFF PASS at `nlpt_tile` and at `nlpt` under
+the release bars, and the hand-off views were built; `make abutment` passed
+on the identical layout of the working build (run 24).
+Every own check passed but one: the top's spare cells take 3.99% of its
+placed cells against 2% (`make check-spares`, listed in `signoff/pending`).
+Releases 1.2 (commit 3f5065e, run 23), 1.1 (commit 2d8a335, run 20) and 1.0
+(commit 20a28fe, run 17) stay buildable from their commits. Figures below
+come from run 25 unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| compute clock at SS, tile | 952 ps | setup +2.5 ps, TNS 0 (sign-off) | 23 |
-| compute clock at SS, top | 952 ps | setup +13.2 ps, TNS 0 (sign-off) | 23 |
-| hold at FF, tile / top | met | +11.9 ps / +9.5 ps (sign-off) | 23 |
-| flat timing across both levels | met | setup +10.5 ps at SS, hold +9.5 ps at FF | own check, 23 |
-| throughput | 16 symbols per cycle | 16 (bench workload) | 23 |
-| tap-update loop | at most 36 cycles | 29 | 23 |
-| port-register clock latency at SS | 450 to 590 ps | 516.1 to 554.5 ps (clk), 509.7 to 520.9 ps (pclk) | own check, 23 |
-| port-register skew at SS | at most 100 ps | 38.4 ps (clk), 11.2 ps (pclk) | own check, 23 |
-| distance from the port mean (design target) | 30 ps | 22.6 ps at SS, 12.7 ps at FF | own check, 23 |
-| tile utilization | 58% | 57.6% at floorplan | 04 |
-| channels between tiles | at most 10 um | 5.13 um | 17 |
-| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2 | 23 |
+| compute clock at SS, tile | 952 ps | setup +8.5 ps, TNS 0 (sign-off) | 25 |
+| compute clock at SS, top | 952 ps | setup +44.7 ps, TNS 0 (sign-off) | 25 |
+| hold at FF, tile / top | met | +12.7 ps / +10.6 ps (sign-off) | 25 |
+| flat timing across both levels | met | setup +8.1 ps at SS, hold +8.5 ps at FF | own check, 25 |
+| throughput | 16 symbols per cycle | 16 (bench workload) | 25 |
+| tap-update loop | at most 36 cycles | 29 | 25 |
+| port-register clock latency at SS | 450 to 590 ps | 528.4 to 563.4 ps (clk), 525.7 to 531.8 ps (pclk) | own check, 25 |
+| port-register skew at SS | at most 100 ps | 35.0 ps (clk), 6.1 ps (pclk) | own check, 25 |
+| distance from the port mean (design target) | 30 ps | 18.2 ps at SS, 11.8 ps at FF | own check, 25 |
+| tile utilization | 58% | 58% at floorplan; placed 61.8% with the spares, 61.3% without | own check, 25 |
+| channels between tiles | at most 10 um | 5.13 um | 25 |
+| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2, unchanged | 25 |
 | layers | tile M1 to M5, top M1 to M7, M8/M9 power | as stated | own floorplan check, sign-off routing |
-| static IR drop, tile | 0.5% | 0.23% (VSS; VDD 0.22%) | 20 |
-| static IR drop, top | 2.0% | 1.54% VDD (10.8 mV), 1.74% VSS (12.2 mV), at register files | 23 |
-| SLVT share | at most 28% | 0% of 350,922 cells | own check, 23 |
-| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 23 |
-| timing models of the macro | 5 ps or 3% | worst arc 4.9%, 3.1%, 3.9% of the bar at SS, TT, FF | own check, 23 |
-| DRC, tile / top | no rule beyond a stock block's | pass / pass | 23 |
-| LVS, tile / top | clean | clean / clean | 23 |
-| neighbour powers across two abutted instances | 380 ps each way | 500.4 ps of 760 ps used; hold +168.5 ps at FF; M9 straps joined | 23 |
+| static IR drop, tile | 0.5% | 0.21% | 25 |
+| static IR drop, top | 2.0% | 1.56% VDD, 1.75% VSS (12.3 mV) | 25 |
+| SLVT share | at most 28% | 0% of 354,666 cells | own check, 25 |
+| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 25 |
+| timing models of the macro | 5 ps or 3% | worst arc 3.3%, 14.0%, 4.6% of the bar at SS, TT, FF | own check, 25 |
+| DRC, tile / top | no rule beyond a stock block's | pass / pass | 25 |
+| LVS, tile / top | clean | clean / clean | 25 |
+| neighbour powers across two abutted instances | 380 ps each way | 521.9 ps of 760 ps used; hold +166.0 ps at FF; M9 straps joined | 25 |
+| spare flop within 30 um of every register, on its clock | tile / top | 26.4 um / 27.9 um | own check, 25 |
+| spare cells, share of placed cells | at most 2% | tile 0.78%; **top 3.99% (missed)** | own check, 25 |
 
-Release 1.2 kept every target of release 1.1 (run 20 against run 23):
+## Release 1.3
 
-| target of release 1.1 | limit | release 1.1 | release 1.2 |
-|---|---|---|---|
-| tile hold buffers | at most 1,900 | 1,524 | 1,524 (the same tile) |
-| tile placed cells | at most 20,000 | 19,425 | 19,425 |
-| top hold and rebuffer cells | at most 13,300 | 6,076 | 6,236 |
-| top placed cells of its own | at most 39,000, from 1.2 40,500 | 38,937 | 40,122 |
-| macro placed cells | at most 360,000 | 349,737 | 350,922 |
-| tile power at TT on the workload | at most 12.7 mW | 11.94 mW | 11.94 mW |
-| macro power at TT on the workload | at most 290 mW | 278.2 mW | 278.4 mW |
+Release 1.3 changes no function: the RTL is release 1.2's patched RTL with
+the patches folded in, less three keep attributes that only the ECO needed
+and one comment, and the equivalence checker proved the new top netlist equal to release
+1.2's patched RTL (run 24). Its targets:
 
-## Release 1.2: the TAP write
-
-For the host: a write to TAP k (0x100 + 4k, k = 0 to 13) now loads the
-accumulator `acc_k` with `apb_pwdata[23:0]` at the edge that applies the
-request, whether the LMS is frozen or running, and ends like a CONTROL
-write; a TAP read returns the value sign-extended, so taps read earlier from
-this instance or a neighbouring one can be written back for a warm start
-after a loss of signal or a restart. A TAP write while the compute domain is
-in reset still ends with `apb_pslverr`. Release 1.1 ended every TAP write
-with `apb_pslverr`. *thornback-nlpt interface*, APB, gives the edges.
-
-The change is an ECO on release 1.1's final top database, not a new build
-(run 22). `rtl/`, `tb/` and `model/` stay release 1.1's, and the changes are
-patches in `eco/` that make applies to a copy. The ECO synthesizes the
-patched RTL, copies the changed registers' fan-in cones into the released
-database down to the logic that it already has, sweeps the gates left dead,
-places the new cells beside their loads with every released cell locked,
-and routes and repairs only its own nets (`flow/nlpt/16_eco.tcl`,
-`17_eco_repair.tcl`). Sign-off's `frozen` check holds ports, pins, pin
-order, outline, placement and clock tree to release 1.1's, except for the
-38 removed gates and the 25 new clock sinks.
-
-What it cost, against its own targets:
-
-| target of the ECO | limit | measured (run 23) |
+| target of release 1.3 | limit | release 1.3 (run 25) |
 |---|---|---|
-| cells added | at most 1,500 | 1,223 (929 of the patch, 14 port buffers, 280 of repair) |
-| released cells moved | at most 200, none of them tiles, register files, clock-tree cells or port buffers | 0 |
-| cells removed / resized | recorded | 38 / 0 |
-| nets rerouted | recorded | 2,164 |
-| masks changed | recorded | base layers, M1 to M7 and V1 to V6; M8, M9, V7 and V8 unchanged |
+| tile placed cells | at most 20,000 and its 152 spares | 19,552 (19,400 and 152) |
+| tile hold buffers | at most 1,900 | 1,430 |
+| tile power at TT on the workload | at most 12.7 mW | 11.99 mW |
+| tile setup slack at SS | at least +8 ps | +8.5 ps |
+| top placed cells | at most 40,500 and its 1,672 spares | 41,834 (40,162 and 1,672) |
+| top hold and rebuffer cells | at most 13,300 | 6,103 (4,029 and 2,074) |
+| macro placed cells | at most 360,000 and all 4,104 spares | 354,666 |
+| macro power at TT on the workload | at most 290 mW | 279.9 mW |
+| Liberty of the macro at SS, TT, FF | 5 ps or 3% | 3.3%, 14.0%, 4.6% of the bar |
 
-The top's setup slack fell from +45.3 to +13.2 ps, since each accumulator
-bit now passes one more gate, and the macro's power rose by 0.2 mW.
+What changed and what it gained:
+
+* **Spare cells.** Each level holds groups of two scan flops and two drive
+  strengths of the common gates with a tie cell (19 LVT cells), placed after
+  global placement by a cover of each clock's registers, so that every
+  register lies within 30 um of a spare flop on its own clock: 8 groups in
+  the tile, 88 at the top. The specification derives the plan (Spare cells),
+  and the design review's S1 to S11 cover its review. `make check-spares`
+  measures the distance, the clock of each register's nearest spare flop and
+  the share. The top misses the 2% share, at 3.99%: its registers lie along
+  both edges of a 621 um column, in 15 channels and in the south block, and
+  43 groups, which 2% allows, reach about 45 um, not 30. Three covers were
+  tried (run 24).
+* **The reference register on estimated wires.** Every stage after the clock
+  tree reads its constraints once its wires are estimated or extracted, and
+  stops if the port budgets' reference register lies more than 2 ps from the
+  mean; the route stages read them ahead of the routers, whose routes follow
+  the timing. The tile's setup slack rose from +2.5 to +8.5 ps.
+* **The top's setup slack** is +44.7 ps, against +45.3 ps in release 1.1 and
+  +13.2 ps in release 1.2, whose ECO had put one more gate after the
+  update on every accumulator bit. Built from synthesis, the load is
+  synthesized with the update, and the top is back within 0.6 ps of
+  release 1.1.
+* **Integration constraints** get their reference registers from the routed
+  macro at `make handoff`; none is typed in.
+
+The outline, the LEF pins and the pin tables are release 1.2's: sign-off's
+rebuilt check holds the pin tables that `make handoff` writes from the new
+abstract to the committed ones, which did not change.
+
+Against release 1.2 (run 23 against run 25):
+
+| figure | release 1.2 | release 1.3 |
+|---|---|---|
+| tile placed cells / of them spares | 19,425 / 0 | 19,552 / 152 |
+| tile hold buffers | 1,524 | 1,430 |
+| top synthesized cells | 22,680 | 22,241 |
+| top placed cells / of them spares | 40,122 / 0 | 41,834 / 1,672 |
+| top hold and rebuffer cells | 6,236 | 6,103 |
+| macro placed cells | 350,922 | 354,666 |
+| tile power at TT | 11.94 mW | 11.99 mW |
+| macro power at TT | 278.4 mW | 279.9 mW |
+| tile setup at SS / hold at FF | +2.5 / +11.9 ps | +8.5 / +12.7 ps |
+| top setup at SS / hold at FF | +13.2 / +9.5 ps | +44.7 / +10.6 ps |
+| flat setup at SS / hold at FF | +10.5 / +9.5 ps | +8.1 / +8.5 ps |
+| IR drop, tile / top VDD / top VSS | 0.23% / 1.54% / 1.74% | 0.21% / 1.56% / 1.75% |
+| macro models, worst arc of the bar at SS / TT / FF | 4.9% / 3.1% / 3.9% | 3.3% / 14.0% / 4.6% |
+
+## Release 1.2
+
+Release 1.2 (commit 3f5065e) added the TAP write for the host: a write to
+TAP k (0x100 + 4k) loads `acc_k` with `apb_pwdata[23:0]` at the edge that
+applies the request, frozen or running (*thornback-nlpt interface*, APB). It
+was made as a functional ECO on release 1.1's routed top (run 22): that
+commit keeps `eco/` with the patches, the ECO's stages
+(`flow/nlpt/16_eco.tcl`, `17_eco_repair.tcl`) and its sign-off
+configuration with the `[frozen]` table. To rebuild it, check out 3f5065e and
+run `make signoff SIGNOFF_ARGS=--release` in a clean checkout: make rebuilds
+release 1.1's top in `build/nlpt_released`, applies the patches to a copy of
+the sources and runs the ECO into `build/nlpt`. The ECO added 1,223 cells,
+moved none, and left the top's setup slack at +13.2 ps.
 
 ## Release 1.1
 
@@ -147,100 +186,91 @@ Size: the plan put the macro at about 450,000 placed cells, from 27,000 a
 tile and 17,000 of the top's own. The first tile synthesis showed that the
 plan counted about 60% more logic per tap product than a 12 x 11 multiplier
 with its pre-add needs (run 01), so N was set to 9, the largest accepted
-half-length. At N = 9 the macro has 350,922 placed cells: 19,425 in each
-tile (16,330 at synthesis, the rest clock, scan, repair and hold buffers)
-and 40,122 in the top (21,826 at release 1.1's synthesis, and the 1,223 of
-the ECO). That measured size replaces the planned 450,000.
+half-length. At N = 9 the macro has 354,666 placed cells: 19,552 in each
+tile (16,330 at synthesis, 152 spares, the rest clock, scan, repair and hold
+buffers) and 41,834 in the top (22,241 at synthesis and 1,672 spares). That
+measured size replaces the planned 450,000.
 
-Open items are in `signoff/pending`; it is empty. Weaknesses that no check
-fails on are listed in the run records and the integration notes: two
-mutants that the bench cannot see, the register file's write clock inverted
-(run 13) and `reset` inverted in the accumulators' clock-gate enable, which
-changes only the first edge of a compute reset taken while frozen (run 22);
-the tile's own setup slack of +2.5 ps (run 21); the register files' typical-only
-model under the IR drop, power and the paths through them, the bump rows
-across the shared edge of two instances, which carry the same net 57.45 um
-apart, the integration constraints, which name reference registers of this
-layout, the macro model's minimum period at SS (952.0 ps), which comes from
-`scan_en`'s single-cycle arcs, kept in release 1.2 with what the chip must
-do about them (integration notes, Scan; the functional paths need 941.9
-ps), a gate-level four-state simulation of the ECO's netlist, which was not
-run, and the top's design repair
-buffers (7,788 chained by repair on long nets), where planned repeater
-lines were tried and dropped (run 19).
+Open items are in `signoff/pending`: the top's spare share. Weaknesses that
+no check fails on are listed in the run records and the integration notes:
+two mutants that the bench cannot see, the register file's write clock
+inverted (run 13) and `reset` inverted in the accumulators' clock-gate
+enable, which changes only the first edge of a compute reset taken while
+frozen (run 22); the tile's setup slack of +8.5 ps, limited by 28 ps of
+clock skew between two clock-gate branches (run 24); the register files'
+typical-only model under the IR drop, power and the paths through them; the
+bump rows across the shared edge of two instances, which carry the same net
+57.45 um apart; the macro model's minimum period at SS (952.0 ps), which
+comes from `scan_en`'s single-cycle arcs, kept with what the chip must do
+about them (integration notes, Scan); the spares, with which no change has
+been tried; and the top's design repair buffers, chained by repair on long
+nets, where planned repeater lines were tried and dropped (run 19).
 
 ## Hand-off
 
 `make handoff` builds the views for the chip into `build/handoff/`: the
 merged GDS, the LEF abstract, Liberty at SS, TT and FF, the netlists of both
-levels, SPEF, the integration constraints of both modes and the pin tables
-(committed in `handoff/` and held to the rebuilt ones by the sign-off's
-rebuilt check). `make abutment` checks two abutted instances: DRC across the
+levels, SPEF, the integration constraints of both modes (the templates in
+`handoff/` with the reference registers found on the routed macro) and the
+pin tables (committed in `handoff/` and held to the rebuilt ones by the
+sign-off's rebuilt check). `make abutment` checks two abutted instances: DRC across the
 shared edge, straps and pins, and the neighbour-power paths on the macro's
 own models. `doc/integration.rst` is the hand-off note.
 
 ## Release
 
-Release 1.2 is commit 3f5065e. From a clean checkout of that commit,
-`make signoff SIGNOFF_ARGS=--release` (run 23) gave:
+Release 1.3 is commit 7bc80e9. From a clean checkout of that commit,
+`make signoff SIGNOFF_ARGS=--release` (run 25, 98 minutes) gave:
 
-* `make check-release-start` (the first own check): the rebuilt tile's and
-  release 1.1 top's final DEF and netlist equal release 1.1's by sha256;
 * `signoff run signoff/nlpt_tile.toml --release`: SIGNOFF PASS, 29 checks;
-* `make handoff`: every view built, and both integration constraints timing
-  the top as the flow's do;
-* `signoff run signoff/nlpt.toml --release`: SIGNOFF PASS, 33 checks,
-  `frozen` and the ECO's goals among them;
-* `make checks`: every own check passed.
+* `make handoff`: every view built, the reference registers found on the
+  routed macro, and both integration constraints timing the top as the
+  flow's do;
+* `signoff run signoff/nlpt.toml --release`: SIGNOFF PASS, 32 checks;
+* `make checks`: every own check passed except `check-spares-nlpt` (the
+  top's share, 3.99% against 2%).
 
-`make abutment` passed on the same build. Nothing is open under the release
-bars. The commits after 3f5065e change only run records and documents.
-
-Release 1.1 is commit 2d8a335 (run 20) and release 1.0 commit 20a28fe (run
-17), each signed off in the same way and buildable from its commit.
+`make abutment` passed on the working build, whose final DEF and netlist of
+both levels equal the release run's by sha256. The commits after 7bc80e9
+change only run records and documents.
 
 ## Building
 
-`make` builds the tile through detailed placement; `make nlpt` does the same
-for release 1.1's top, in `build/nlpt_released`. `make nlpt_tile-final
-nlpt_tile-views` carries the tile through clock tree, routing, ECO, fill and
-GDS, and writes its LEF and Liberty views. `make nlpt-final nlpt-views`
-builds release 1.1's top the same way (`make nlpt-released`), applies the
-patches in `eco/` to a copy of the sources (`make eco-sources`), runs the
-TAP write's ECO on the released top, and writes the patched top and its
-views to `build/nlpt`. `make signoff` rebuilds every level from
-a clean checkout to GDS, runs the sign-off command on the tile and then the
-top, and runs the project's own checks (`make checks`); `make signoff
-SIGNOFF_ARGS=--record` also records the runs' figures in
+`make` builds the tile through detailed placement, and `make nlpt` the top.
+`make nlpt_tile-final nlpt_tile-views` carries the tile through clock tree,
+routing, ECO, fill and GDS, and writes its LEF and Liberty views; `make
+nlpt-final nlpt-views` does the same for the top. `make spare-pictures` draws
+both levels with their spare groups marked. `make signoff` rebuilds every
+level from a clean checkout to GDS, runs the sign-off command on the tile
+and then the top, and runs the project's own checks (`make checks`); `make
+signoff SIGNOFF_ARGS=--record` also records the runs' figures in
 `runs/signoff.csv`, and `make signoff SIGNOFF_ARGS=--release` applies the
-release bars. Every stage is redone only when the content of its
-inputs changes. Build results go to `build/`.
+release bars. Every stage is redone only when the content of its inputs
+changes. Build results go to `build/`.
 
 The test command, which CI runs, is `bash .ci/run` (it calls `make ci`): the
-bench, coverage and mutants of both levels through the sign-off command (the
-top's on the patched sources), the tile through detailed placement with two
-equivalence proofs of its stitched netlist against the RTL, the top through
-the ECO's placed and routed patch, early sign-off of both levels, and the
-floorplan check.
+bench, coverage and mutants of both levels through the sign-off command,
+the tile through detailed placement with two equivalence proofs of its
+stitched netlist against the RTL, the top through detailed placement, early
+sign-off of both levels, and the floorplan check.
 
 The project needs the sign-off command `signoff` (1.6d), the synthesis,
 layout, simulation and equivalence tools listed in `tools/README.rst`,
-OpenROAD, KLayout, Verilator, GNU patch and the ASAP7 platform of OpenROAD-flow-scripts
-at `$FLOW_HOME/platforms/asap7`.
+OpenROAD, KLayout, Verilator, ImageMagick for the run records' pictures, and
+the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | the design as released in 1.1, one module per file |
-| `eco/` | release 1.2's changes to the RTL, the model and the bench, as patches, and release 1.1's layout digests |
+| `rtl/` | the design, one module per file |
 | `model/` | the reference models of the top and the tile, their shared arithmetic, and the register file's two-port model |
 | `tb/` | the self-checking testbenches of the top and the tile |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | the layout stages of each level, in OpenROAD's Tcl |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and small generators |
-| `handoff/` | the integration constraints and the committed pin tables with their generator |
+| `handoff/` | the templates of the integration constraints, the committed pin tables and their generators |
 | `tests/` | benches of the own checks (`tests/cases`) and planted faults |
 | `signoff/` | the sign-off configuration, the locked limits, the generated bump points and the open items (`pending`) |
 | `runs/` | the run table and a record of each run that decided something |
