@@ -138,8 +138,9 @@ has at least one wait state. Addresses are byte addresses of 32-bit words.
 =============  ======  ====================================================
 address        access  contents
 =============  ======  ====================================================
-0x000          RW      CONTROL: bit 0 freeze, bits 7:4 step, bits 12:8
-                       leak; other bits read 0. Reset 0x0000_0080
+0x000          RW      CONTROL: bit 0 freeze, bit 1 freeze_long, bits 7:4
+                       step, bits 12:8 leak; other bits read 0. Reset
+                       0x0000_0080
 0x004          RO      STATUS: bit 0 compute domain in reset as seen on
                        pclk; bits 11:8 N; other bits 0
 0x100 + 4k     RW      TAP k, k = 0 to N+4: ``acc_k`` sign-extended to 32
@@ -154,6 +155,11 @@ A write to STATUS, and any access to another address, ends with
 accumulator value when it is written back. Releases 1.1 and earlier ended a
 TAP write with ``apb_pslverr``.
 
+CONTROL bit 0 (freeze) holds every accumulator and bit 1 (freeze_long) holds
+g0 to g3 alone (*thornback-nlpt specification*, Tap update). freeze_long is
+new in release 1.4. Releases 1.3 and earlier ignore bit 1 of a CONTROL write
+and read it as 0.
+
 Transfer sequence
 ~~~~~~~~~~~~~~~~~
 
@@ -164,8 +170,8 @@ this order of priority:
 
 1. The APB-domain reset puts every APB register at its reset value: the state
    machine in IDLE, ``req``, ``ack_meta`` and ``ack_sync`` at 0, CONTROL at
-   0x0000_0080, the stored index at 0, the TAP write flag at 0 and
-   ``refresh`` set. The compute reset
+   0x0000_0080 (freeze and freeze_long 0, step 8, leak 0), the stored index
+   at 0, the TAP write flag at 0 and ``refresh`` set. The compute reset
    as seen on pclk clears ``req``, ``ack_meta`` and ``ack_sync`` and sets
    ``refresh``; a transfer in WAIT then goes to RESPOND with ``apb_pslverr``
    (a refresh goes to IDLE), and the other states go on as below.
@@ -195,22 +201,27 @@ this order of priority:
 pclk edge. At each clk edge ``req_meta`` takes ``req``, ``req_sync`` takes
 ``req_meta`` and ``req_seen`` takes ``req_sync``. When ``req_sync`` differs
 from ``req_seen`` before the edge, the edge also copies CONTROL into the
-compute-side freeze, step and leak, and the hold register takes
+compute-side freeze, freeze_long, step and leak, and the hold register takes
 ``acc_k`` of the stored index as it stands after the previous edge. Every
 transfer, refresh and write alike, captures the tap of the last stored index
 (0 after reset). CONTROL, the stored index, the tap value and the TAP write
-flag are held while the request is open.
+flag are held while the request is open. The compute reset sets the
+compute-side freeze and freeze_long to 0, step to 8 and leak to 0. The
+APB-domain reset leaves them as they are until the refresh after it copies
+CONTROL's reset value.
 
 When the TAP write flag is set, that edge also loads the tap value into
 ``acc_k`` of the stored index, in place of the update that the edge would
 otherwise give ``acc_k``. The other accumulators take their usual update, or
-hold while frozen, so a TAP write works whether the LMS is frozen or running.
+hold under freeze or, for g0 to g3, under freeze_long, so a TAP write works
+whether the LMS is frozen or running.
 The taps, the long terms and the readback follow the loaded value at their
 usual latency.
 
 In zero-delay simulation, with no clk edge at the same time as a pclk edge, a
 transfer started at pclk edge A therefore applies at the third clk edge after
-A (c3), and the accumulators see the new freeze, step and leak from edge c4 on.
+A (c3), and the accumulators see the new freeze, freeze_long, step and leak
+from edge c4 on.
 A TAP write loads ``acc_k`` at edge c3. The hold register holds ``acc_k``
 after edge c2. The transfer reaches RESPOND
 at the third pclk edge after c3. In silicon the first synchronizer may resolve
@@ -222,7 +233,9 @@ Requests that meet
 
 * SRAM read and write: never the same address in one cycle (34 cycles apart).
 * An APB access during a refresh waits until the refresh ends, then runs as
-  above.
+  above. A refresh copies the CONTROL value that stood when it started, so a
+  CONTROL write that waits for it reaches the compute side, freeze_long
+  included, only at the write's own c3.
 * An APB access during the APB-domain reset is not answered: ``apb_pready``
   stays low until the reset has ended and the access is taken in IDLE.
 * A CONTROL write, TAP read or TAP write during the compute reset, or in
@@ -238,10 +251,30 @@ Requests that meet
   a TAP whose write got no answer. The access is then treated as any access
   during the APB-domain reset. If the master keeps it, it is taken again
   only after the refresh that follows the reset, which has copied CONTROL's
-  reset value (freeze 0) to the compute side, so a warm start that relies on
-  freeze writes CONTROL again first.
+  reset value (freeze and freeze_long 0) to the compute side, so a warm start
+  that relies on freeze or freeze_long writes CONTROL again first.
 * A CONTROL change in mid-traffic takes effect for the accumulator update at
   edge c4; groups already in the pipeline use the taps their stage reads.
 * A readback during adaptation returns the accumulator after edge c2.
 * A TAP write while the LMS runs replaces that edge's update of ``acc_k``
   alone; the next edge updates the loaded value as usual.
+* A TAP write to g0 to g3 while freeze_long holds them loads ``acc_k`` at c3
+  as at any other edge. From c4 on ``acc_k`` keeps the loaded value for as
+  long as freeze_long stays 1.
+* With freeze and freeze_long both 1, every accumulator holds, as with freeze
+  alone. The two bits travel in one transfer and change together at its c3,
+  so a CONTROL write that clears freeze and keeps freeze_long lets h0 to hN
+  update from c4 on while g0 to g3 go on holding at every edge.
+* The compute reset alone clears the compute-side freeze_long with the
+  accumulators, while CONTROL keeps bit 1. The refresh after the reset copies
+  it back at the refresh's c3, and g0 to g3 hold again from its c4. Until
+  then they update as without freeze_long, but they stay zero. The refresh
+  starts within three pclk periods of the rise of ``rst_n`` and applies three
+  clk edges later, long before edge s+68, at which the first group taken
+  after the reset can move an accumulator.
+* The APB-domain reset sets CONTROL to its reset value, freeze_long 0
+  included. The compute-side freeze_long keeps its value until the refresh
+  after the reset copies CONTROL at the refresh's c3, and g0 to g3 update
+  from its c4 on. When both resets meet, freeze_long is 0 from the compute
+  reset on, and the refresh after the later of the two copies CONTROL's
+  reset value, so freeze_long stays 0 until the next CONTROL write.
