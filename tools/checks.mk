@@ -20,7 +20,7 @@ flat_checks := $(foreach case,$(corner_modes),check-flat-timing-$(case))
 model_checks := $(foreach corner,SS TT FF,check-tile-models-$(corner))
 macro_model_checks := $(foreach corner,SS TT FF,check-macro-models-$(corner))
 
-.PHONY: checks signoff census $(own_checks) $(floorplan_checks) $(scan_checks) \
+.PHONY: checks check-masks signoff census $(own_checks) $(floorplan_checks) $(scan_checks) \
   $(clock_checks) $(flat_checks) $(model_checks) $(macro_model_checks)
 
 checks:
@@ -45,8 +45,12 @@ endef
 # resistances, as signoff extracts them. The rules have one corner, so the
 # same parasitics serve SS, TT and FF. Reading the layout's own files keeps a
 # check and its planted faults on the layout just built.
-level_netlist = build/$(1)/final.v
-level_spef = build/$(1)/final.spef
+# The top's folder is NLPT_BUILD: build/nlpt for release 1.3's layout, or
+# build/nlpt_eco for the ECO's.
+NLPT_BUILD ?= build/nlpt
+level_dir = $(if $(filter nlpt,$(1)),$(NLPT_BUILD),build/$(1))
+level_netlist = $(call level_dir,$(1))/final.v
+level_spef = $(call level_dir,$(1))/final.spef
 
 # a database or view that a check reads, and fails without
 define needs
@@ -70,16 +74,16 @@ $(floorplan_checks): check-floorplan-%:
 LAYOUT_STAGE ?= final
 
 check-slvt:
-	$(call needs,build/nlpt_tile/$(LAYOUT_STAGE).def build/nlpt/$(LAYOUT_STAGE).def,slvt)
+	$(call needs,build/nlpt_tile/$(LAYOUT_STAGE).def $(NLPT_BUILD)/$(LAYOUT_STAGE).def,slvt)
 	$(call check,slvt,$(checks)/slvt.log,\
-	  python3 scripts/check_slvt.py --tile build/nlpt_tile/$(LAYOUT_STAGE).def --top build/nlpt/$(LAYOUT_STAGE).def)
+	  python3 scripts/check_slvt.py --tile build/nlpt_tile/$(LAYOUT_STAGE).def --top $(NLPT_BUILD)/$(LAYOUT_STAGE).def)
 
 # hold buffers, setup repair buffers and the macro's placed cells, on the
 # final layouts
 check-buffers:
-	$(call needs,build/nlpt_tile/$(LAYOUT_STAGE).def build/nlpt/$(LAYOUT_STAGE).def,buffers)
+	$(call needs,build/nlpt_tile/$(LAYOUT_STAGE).def $(NLPT_BUILD)/$(LAYOUT_STAGE).def,buffers)
 	$(call check,buffers,$(checks)/buffers.log,\
-	  python3 scripts/check_buffers.py --tile build/nlpt_tile/$(LAYOUT_STAGE).def --top build/nlpt/$(LAYOUT_STAGE).def)
+	  python3 scripts/check_buffers.py --tile build/nlpt_tile/$(LAYOUT_STAGE).def --top $(NLPT_BUILD)/$(LAYOUT_STAGE).def)
 
 # spare-cell groups of the final layouts, with the cells' sizes and pins
 # from the kit's LEFs and the macros' abstracts
@@ -97,37 +101,47 @@ check-spares:
 	@$(MAKE) --no-print-directory -k $(spare_checks)
 
 $(spare_checks): check-spares-%:
-	$(call needs,build/$*/$(LAYOUT_STAGE).def $(kit_lef)/asap7_tech_1x_201209.lef $(spare_lefs),spares $*)
+	$(call needs,$(call level_dir,$*)/$(LAYOUT_STAGE).def $(kit_lef)/asap7_tech_1x_201209.lef $(spare_lefs),spares $*)
 	$(call check,spares,$(checks)/spares/$*.log,\
-	  python3 scripts/check_spares.py $(spare_option_$*) build/$*/$(LAYOUT_STAGE).def \
+	  python3 scripts/check_spares.py $(spare_option_$*) $(call level_dir,$*)/$(LAYOUT_STAGE).def \
 	  --tech $(kit_lef)/asap7_tech_1x_201209.lef --lef $(spare_lefs) --registers $(checks)/spares/$*_registers.tsv)
 
 # north and south pins of the final DEF and LEF against the pin map
-TOP_LEF ?= build/nlpt/abstract/nlpt.lef
+TOP_LEF ?= $(NLPT_BUILD)/abstract/nlpt.lef
 
 check-pin-map:
-	$(call needs,build/nlpt/$(LAYOUT_STAGE).def $(TOP_LEF) build/nlpt/pin_map.csv,pin_map)
+	$(call needs,$(NLPT_BUILD)/$(LAYOUT_STAGE).def $(TOP_LEF) $(NLPT_BUILD)/pin_map.csv,pin_map)
 	$(call check,pin_map,$(checks)/pin_map.log,\
-	  python3 scripts/check_pin_map.py --def build/nlpt/$(LAYOUT_STAGE).def --lef $(TOP_LEF) --map build/nlpt/pin_map.csv)
+	  python3 scripts/check_pin_map.py --def $(NLPT_BUILD)/$(LAYOUT_STAGE).def --lef $(TOP_LEF) --map $(NLPT_BUILD)/pin_map.csv)
 
-# four-state reset of the top's RTL, with the kit's model of the clock gate
+# the mask layers that the ECO changed, from the merged GDS of release 1.3's
+# top and the ECO's; only M1 to M7 and their vias may differ
+check-masks:
+	$(call needs,build/nlpt/final.gds $(eco)/final.gds,masks)
+	$(call check,masks,$(checks)/masks/masks.log,\
+	  $(or $(PYTHON_EXE),python3) scripts/changed_layers.py --before build/nlpt/final.gds --after $(eco)/final.gds \
+	  --top nlpt --out $(checks)/masks)
+
+# four-state reset of the top's RTL, with the kit's model of the clock gate;
+# the ECO's layout is checked with the patched copy of the RTL
 cell_model_folder := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+checked_rtl = $(if $(filter $(eco),$(NLPT_BUILD)),$(eco_rtl_files),$(nlpt_rtl))
 
-check-reset:
+check-reset: $(if $(filter build/nlpt_eco,$(NLPT_BUILD)),build/eco/nlpt.json)
 	$(call check,reset,$(checks)/reset/nlpt.log,\
-	  $(POPPY) sim $(nlpt_rtl) model/fakeregfile_64x64.sv $(cell_model_folder)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(POPPY) sim $(checked_rtl) model/fakeregfile_64x64.sv $(cell_model_folder)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  tests/cases/nlpt_reset_tb.sv --top nlpt_reset_tb -nospecify --threads $(CHECK_THREADS))
 
 # Scan shift on each level's final netlist. A level without one yet is
 # written from its latest database, and the check says so.
-final_or_latest = $(if $(wildcard build/$(1)/final.v),build/$(1)/final.v,$(checks)/scan/$(1)_latest.v)
+final_or_latest = $(if $(wildcard $(call level_dir,$(1))/final.v),$(call level_dir,$(1))/final.v,$(checks)/scan/$(1)_latest.v)
 
 $(checks)/cells/asap7.v: scripts/cell_models.py
 	@python3 scripts/cell_models.py --out $@
 
 $(checks)/scan/%_latest.v: FORCE
 	@mkdir -p $(@D)
-	@db=$$(ls -t build/$*/*.odb 2>/dev/null | head -n 1); \
+	@db=$$(ls -t $(call level_dir,$*)/*.odb 2>/dev/null | head -n 1); \
 	[ -n "$$db" ] || { echo "FAIL scan_shift $*: no database"; exit 1; }; \
 	echo "scan_shift $*: no final netlist yet, written from $$db"; \
 	DB=$$db NETLIST=$@ $(LAYPNR) -no_splash -exit scripts/write_netlist.tcl > $(@D)/$*_latest.log 2>&1 \
@@ -156,7 +170,7 @@ $(scan_checks): check-scan-shift-%: $(checks)/cells/asap7.v
 # Clock latency of the top's port registers after the clock tree, on the
 # routed top with its extracted parasitics. With CLOCK_SPEF empty, the
 # parasitics are estimated from the placement, for a clock tree database.
-CLOCK_DB ?= build/nlpt/final.odb
+CLOCK_DB ?= $(NLPT_BUILD)/final.odb
 CLOCK_SPEF ?= $(call level_spef,nlpt)
 corner_of = $(word 1,$(subst -, ,$(1)))
 mode_of = $(word 2,$(subst -, ,$(1)))
@@ -204,7 +218,7 @@ $(model_checks): check-tile-models-%:
 
 # the macro's models against its flat timing, from both levels' netlists
 # and parasitics
-MACRO_VIEWS ?= build/nlpt/abstract
+MACRO_VIEWS ?= $(NLPT_BUILD)/abstract
 
 check-macro-models:
 	@$(MAKE) --no-print-directory -k $(macro_model_checks)
@@ -243,21 +257,24 @@ census:
 # tests/faults/NAME.tcl
 fault-%: tests/faults/%.tcl
 	@mkdir -p $(checks)
-	@$(LAYPNR) -no_splash -exit $< > $(checks)/fault-$*.log 2>&1 || { tail -n 20 $(checks)/fault-$*.log; exit 1; }
+	@NLPT_BUILD=$(NLPT_BUILD) $(LAYPNR) -no_splash -exit $< > $(checks)/fault-$*.log 2>&1 || { tail -n 20 $(checks)/fault-$*.log; exit 1; }
 	@grep '^fault:' $(checks)/fault-$*.log
 
-# Every level from a clean checkout to GDS, signoff on the tile and then on
-# the top (after the hand-off views, whose pin tables it holds to the
-# committed ones), and every own check. All of them run, and the target fails if any
-# of them failed. SIGNOFF_ARGS goes to both runs (--record, for one).
+# Every level from a clean checkout to GDS: release 1.3's tile and top, and
+# the ECO's top on them. Signoff runs on the tile and on the ECO's top (after
+# the hand-off views, whose pin tables it holds to the committed ones), and
+# every own check runs on the ECO's layout. All of them run, and the target
+# fails if any of them failed. SIGNOFF_ARGS goes to both runs (--record, for
+# one). signoff/nlpt.toml signs off release 1.3's top on its own.
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) nlpt_tile nlpt_tile-final nlpt_tile-views
-	$(MAKE) nlpt nlpt-final nlpt-views
+	$(MAKE) nlpt nlpt-final nlpt-views nlpt-pin_map
+	$(MAKE) nlpt_eco
 	@status=0; \
 	signoff run signoff/nlpt_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run signoff/nlpt.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	signoff run signoff/nlpt_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks check-masks NLPT_BUILD=$(eco) || status=1; \
 	exit $$status
