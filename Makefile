@@ -152,32 +152,45 @@ FORCE:
 # hand-off
 # The views for the chip in build/handoff: the routed macro's GDS with its
 # tiles, its abstract and timing models, both levels' netlists and
-# parasitics, the integration constraints and the pin tables.
+# parasitics, the integration constraints and the pin tables. The macro is
+# the ECO's top of release 1.4 (HANDOFF_TOP), or release 1.3's with
+# HANDOFF_TOP=build/nlpt and HANDOFF_EXTRA_SDC empty.
 
 handoff := build/handoff
 abutment := build/abutment
 corners := SS TT FF
+HANDOFF_TOP ?= build/nlpt_eco
+HANDOFF_EXTRA_SDC ?= constraints/nlpt_freeze_long.sdc
+handoff_target := $(if $(filter build/nlpt_eco,$(HANDOFF_TOP)),nlpt_eco,nlpt-final nlpt-views nlpt-pin_map)
 
 .PHONY: handoff abutment abutment-drc abutment-timing-SS abutment-timing-FF
 
 # The extraction rules have one corner, so one SPEF of each level serves
 # SS, TT and FF, linked under each corner's name. The integration
 # constraints are filled in from the templates in handoff/ with the
-# reference registers that the flow's constraints pick on the routed macro.
-handoff: nlpt-final nlpt-views nlpt-pin_map nlpt_tile-final
+# reference registers that the flow's constraints pick on the routed macro,
+# and the ECO's own constraints follow them.
+handoff: $(handoff_target) nlpt_tile-final
 	@mkdir -p $(handoff)
-	cp build/nlpt/final.gds $(handoff)/nlpt.gds
-	cp build/nlpt/abstract/nlpt.lef $(foreach corner,$(corners),build/nlpt/abstract/nlpt_$(corner).lib) $(handoff)/
-	cp build/nlpt/final.v $(handoff)/nlpt.v
+	cp $(HANDOFF_TOP)/final.gds $(handoff)/nlpt.gds
+	cp $(HANDOFF_TOP)/abstract/nlpt.lef $(foreach corner,$(corners),$(HANDOFF_TOP)/abstract/nlpt_$(corner).lib) $(handoff)/
+	cp $(HANDOFF_TOP)/final.v $(handoff)/nlpt.v
 	cp build/nlpt_tile/final.v $(handoff)/nlpt_tile.v
+	cp $(HANDOFF_TOP)/final.spef $(handoff)/nlpt_SS.spef
+	cp build/nlpt_tile/final.spef $(handoff)/nlpt_tile_SS.spef
 	for level in nlpt nlpt_tile; do \
-	  cp build/$$level/final.spef $(handoff)/$${level}_SS.spef || exit 1; \
 	  for corner in TT FF; do ln -f $(handoff)/$${level}_SS.spef $(handoff)/$${level}_$$corner.spef || exit 1; done; \
 	done
 	cp doc/integration.rst $(handoff)/
-	python3 handoff/reference_registers.py --out $(handoff)
-	python3 handoff/pin_tables.py --lef $(handoff)/nlpt.lef --flow-map build/nlpt/pin_map.csv --out $(handoff)
-	python3 handoff/check_sdc.py
+	python3 handoff/reference_registers.py --out $(handoff) --netlist $(HANDOFF_TOP)/final.v --spef $(HANDOFF_TOP)/final.spef
+	for mode in func shift; do \
+	  cat constraints/nlpt_$$mode.sdc $(HANDOFF_EXTRA_SDC) > $(handoff)/flow_$$mode.sdc || exit 1; \
+	  for sdc in $(HANDOFF_EXTRA_SDC); do cat $$sdc >> $(handoff)/nlpt_$$mode.sdc || exit 1; done; \
+	done
+	python3 handoff/pin_tables.py --lef $(handoff)/nlpt.lef --flow-map $(HANDOFF_TOP)/pin_map.csv --out $(handoff)
+	python3 handoff/check_sdc.py --netlist $(HANDOFF_TOP)/final.v --spef $(HANDOFF_TOP)/final.spef \
+	  --flow $(handoff)/flow_{mode}.sdc
+	rm -f $(handoff)/flow_*.sdc
 	cd $(handoff) && sha256sum nlpt* integration.rst > SHA256SUMS
 
 # Two copies of the macro abutted north to south: the kit's DRC deck across
@@ -188,14 +201,14 @@ abutment:
 	@$(MAKE) --no-print-directory -k abutment-drc abutment-timing-SS abutment-timing-FF
 
 abutment-drc:
-	$(call needs,build/nlpt/final.gds build/nlpt/abstract/nlpt.lef,abutment)
+	$(call needs,$(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/abstract/nlpt.lef,abutment)
 	$(call check,abutment,$(abutment)/drc.log,\
-	  python3 scripts/abutment_drc.py --gds build/nlpt/final.gds --lef build/nlpt/abstract/nlpt.lef \
+	  python3 scripts/abutment_drc.py --gds $(HANDOFF_TOP)/final.gds --lef $(HANDOFF_TOP)/abstract/nlpt.lef \
 	  --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc --out $(abutment)/drc)
 
 # setup at SS and hold at FF, each corner in a session of its own
 abutment-timing-SS abutment-timing-FF: abutment-timing-%:
-	$(call needs,build/nlpt/abstract/nlpt_$*.lib,abutment_timing $*)
+	$(call needs,$(HANDOFF_TOP)/abstract/nlpt_$*.lib,abutment_timing $*)
 	$(call check,abutment_timing $*,$(abutment)/timing_$*.log,\
-	  env LIB=build/nlpt/abstract/nlpt_$*.lib CORNER=$* OUT=$(abutment)/timing \
+	  env LIB=$(HANDOFF_TOP)/abstract/nlpt_$*.lib CORNER=$* OUT=$(abutment)/timing \
 	  sta -no_splash -exit scripts/abutment_timing.tcl)

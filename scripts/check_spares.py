@@ -193,8 +193,25 @@ def groups_of(level, problems):
     return groups
 
 
-def structure(level, groups, problems):
-    """Spare flops of every group as (name, clock), after the group checks."""
+def used(level, name, kind, group):
+    """Whether a late change has taken the spare: a flop whose D is no longer
+    tied by its group, a gate with an input off the tie or an output on a net."""
+    pins = level.library.cells[level.master(name)][2]
+    if kind == "flop":
+        tie = level.tie_of(name, "D")
+        return not tie or not tie.startswith(f"spare_{group}_tie_")
+    for pin, direction in pins.items():
+        net = level.net_of.get((name, pin))
+        if direction == "INPUT" and not level.tie_of(name, pin):
+            return True
+        if direction == "OUTPUT" and net and len(level.nets[net]) > 1:
+            return True
+    return False
+
+
+def structure(level, groups, problems, taken):
+    """Spare flops of every group that are still free, as (name, clock),
+    after the group checks; the spares that a change used go to taken."""
     flops = []
     for group, members in sorted(groups.items()):
         kinds = {kind for kind, _ in members}
@@ -209,6 +226,9 @@ def structure(level, groups, problems):
         for (kind, drive), name in sorted(members.items()):
             master = level.master(name)
             pins = level.library.cells[master][2]
+            if kind != "tie" and used(level, name, kind, group):
+                taken.append(name)
+                continue
             if kind == "tie":
                 if not master.startswith("TIE"):
                     problems.append(f"{name} is a {master}, not a tie cell")
@@ -258,12 +278,15 @@ def check(level, args, table):
     spares = sum(len(members) for members in groups.values())
     if not spares:
         raise ViewError(f"{level.path} holds no spare cell")
-    flops = [(name, clock, level.centre(name)) for name, clock in structure(level, groups, problems)]
+    taken = []
+    flops = [(name, clock, level.centre(name)) for name, clock in structure(level, groups, problems, taken)]
+    print(f"{label}: {len(taken)} spare cells used, {spares - len(groups) - len(taken)} left besides the tie cells"
+          + (f" ({', '.join(taken)})" if taken else ""))
 
-    # registers by clock
+    # registers by clock, the spare flops that a change used among them
     registers = {}
     for name, (master, _) in level.components.items():
-        if not REGISTER.match(master) or name.startswith("spare_"):
+        if not REGISTER.match(master) or (name.startswith("spare_") and name not in taken):
             continue
         clock, reason = level.clock(name)
         if clock in clocks:
@@ -273,7 +296,7 @@ def check(level, args, table):
         else:
             problems.append(f"register {name} has no clock: {reason}")
     total = sum(len(names) for names in registers.values())
-    print(f"{label}: {total} registers, {len(groups)} groups, {len(flops)} spare flops with a clock")
+    print(f"{label}: {total} registers, {len(groups)} groups, {len(flops)} free spare flops with a clock")
 
     # cover on each clock
     failures = 0
@@ -286,12 +309,15 @@ def check(level, args, table):
             continue
         worst = (-1.0, None, None)
         over = 0
+        far = []
         for name in names:
             point = level.centre(name)
             distance, flop, _ = nearest(point, own)
             other = nearest(point, flops)
             elsewhere += other[2] != clock
             over += distance > args.max_distance
+            if distance > args.max_distance:
+                far.append(f"{name} {distance:.1f} um from {flop or 'no flop'}")
             worst = max(worst, (distance, name, flop), key=lambda item: item[0])
             table.append(f"{level.design}\t{name}\t{clock}\t{flop or '-'}\t{distance:.2f}\t{other[1] or '-'}\t{other[2] or '-'}\t{other[0]:.2f}")
         line = (f"{label} clock {clock}: worst {worst[0]:.1f} um from {worst[1]} to {worst[2]}, "
@@ -299,6 +325,8 @@ def check(level, args, table):
         if not own:
             line = f"{label} clock {clock}: no spare flop for {len(names)} registers"
         print(f"FAIL {line}" if over else line)
+        for entry in far:
+            print(f"{label} clock {clock}: past {args.max_distance:g} um: {entry}")
         failures += over > 0
     print(f"{label}: {elsewhere} of {total} registers have their nearest spare flop on another clock")
 

@@ -1,7 +1,8 @@
 # deliberate test bug: the register behind sym_out_valid clocked straight from
 # the clk port, past the tree
 
-read_db build/nlpt/final.odb
+set top [expr {[info exists ::env(NLPT_BUILD)] ? $::env(NLPT_BUILD) : "build/nlpt"}]
+read_db $top/final.odb
 set block [ord::get_db_block]
 set net [[$block findBTerm sym_out_valid] getNet]
 while 1 {
@@ -21,4 +22,4 @@ $root setDoNotTouch 0
 $clock disconnect
 $clock connect $root
 puts "fault: [$driver getName] clocked from the clk port"
-write_db build/nlpt/final.odb
+write_db $top/final.odb
