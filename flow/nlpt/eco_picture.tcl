@@ -23,10 +23,13 @@ foreach name $eco_spares {
 foreach name [dict keys $rewired] {
   gui::highlight_inst $name 1
 }
+foreach name $eco_changed_nets {
+  select -type Net -name $name -highlight 2
+}
 
 # the supply mesh and the wires would hide the cells
 set options [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  -display_option {{Misc/Instances/Names} false}]
+  -display_option {{Misc/Instances/Names} false} -display_option {{Instances/Physical/Fill cell} false}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
