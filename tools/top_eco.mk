@@ -132,7 +132,7 @@ $(eco)/eco_picture.stamp: $(eco)/final.def $(eco)/eco_plan.tcl flow/nlpt/eco_pic
 
 $(eco)/eco_south.png: $(eco)/eco_picture.stamp
 	@mkdir -p $(eco)/logs
-	@QT_QPA_PLATFORM=offscreen DEF=$(eco)/final.def IMAGE=$@ PLAN=$(eco)/eco_plan.tcl AREA="0 0 165 45" RESOLUTION=0.06 \
+	@QT_QPA_PLATFORM=offscreen DEF=$(eco)/final.def IMAGE=$@ PLAN=$(eco)/eco_plan.tcl AREA="55 4 130 32" RESOLUTION=0.04 \
 	  openroad -gui -no_splash -exit flow/nlpt/eco_picture.tcl > $(eco)/logs/eco_picture.log 2>&1 \
 	  || { tail -n 20 $(eco)/logs/eco_picture.log; exit 1; }
 
