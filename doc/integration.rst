@@ -297,7 +297,48 @@ tile and 88 in the top, 4,104 cells in the macro. They are instances named
 outputs open. Their flops are on ``clk`` or ``pclk`` and in the scan chains,
 so a pattern passes through them, and capture loads 0 into them. A tool that
 counts unloaded cells or flops without fan-out will find them; they are
-there by design.
+there by design. Release 1.4 uses 13 of the top's spares (below).
+
+Release 1.4
+-----------
+
+Release 1.4 adds CONTROL bit 1, freeze_long (*thornback-nlpt interface*,
+APB), as a change on release 1.3's metal and via layers alone, made with 13
+of the top's spare cells (*thornback-nlpt specification*, Long-tap freeze on
+the spare cells). Every cell, fill included, stands where release 1.3 placed
+it, and the tile, the pins, the abstract, the clock tree and the M8 and M9
+mesh are unchanged. Against release 1.3's merged GDS, the layers that differ
+are these, all inside the south block (x 47.7 to 130.9 um, y 14.7 to 33.6 um),
+and they are the masks to be made again:
+
+=======  =====  ==============================
+layer    GDS    shapes that differ (XOR)
+=======  =====  ==============================
+M2       20/0   875
+M3       30/0   823
+M4       40/0   391
+M5       50/0   178
+M6       60/0   39
+M7       70/0   3
+V1       21/0   121
+V2       25/0   350
+V3       35/0   188
+V4       45/0   79
+V5       55/0   23
+V6       65/0   2
+=======  =====  ==============================
+
+M1, V0, every base layer, V7, M8, V8 and M9, and the pin and label shapes of
+every layer are the same (``make check-masks``, run 26). The two spare flops
+that now hold freeze_long, ``spare_86_flop_0`` (``pclk``) and
+``spare_82_flop_0`` (``clk``), keep their places in the scan chains, and
+their output nets are named ``u_apb_regs.freeze_long_n`` and
+``u_config_sync.freeze_long_n``. The integration constraints of both modes
+end with release 1.4's crossing: CONTROL bit 1 to its compute-side copy is
+bounded by one ``clk`` period on the wire and has no hold requirement, as the
+rest of CONTROL; the constraint finds both flops as the drivers of those
+nets. The other 1,571 spare cells are free, and every register still lies
+within 30 um of a free spare flop on its own clock.
 
 Register files
 --------------
