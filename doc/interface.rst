@@ -269,8 +269,8 @@ Requests that meet
   accumulators, while CONTROL keeps bit 1. The refresh after the reset copies
   it back at the refresh's c3, and g0 to g3 hold again from its c4. Until
   then they update as without freeze_long, but they stay zero. The refresh
-  starts within three pclk periods of the rise of ``rst_n`` and applies three
-  clk edges later, long before edge s+68, at which the first group taken
+  starts within four pclk periods of the rise of ``rst_n`` (five in silicon)
+  and applies three clk edges later, long before edge s+68, at which the first group taken
   after the reset can move an accumulator.
 * The APB-domain reset sets CONTROL to its reset value, freeze_long 0
   included. The compute-side freeze_long keeps its value until the refresh

@@ -9,6 +9,17 @@ read_db $::env(BASE_DIR)/final.odb
 source $build_dir/eco_plan.tcl
 set block [ord::get_db_block]
 
+# the database must be the layout whose DEF the base's digest names
+write_def $build_dir/base.def
+set digest [lindex [exec sha256sum $build_dir/base.def] 0]
+set file [open eco/release_1_3.sha256]
+set expected [lindex [regexp -inline -line {^(\S+)\s+build/nlpt/final.def$} [read $file]] 1]
+close $file
+if {$digest ne $expected} {
+  error "$::env(BASE_DIR)/final.odb is not release 1.3's layout: its DEF has digest $digest"
+}
+file delete $build_dir/base.def
+
 # the plan: spares opened, their output nets made, pins moved
 foreach name $eco_spares {
   set inst [$block findInst $name]

@@ -41,14 +41,21 @@ foreach corner {slow fast} {
 tee -append -file $file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 tee -append -file $file {report_wire_length -summary}
 
-# the paths through the ECO's cells at both corners
+# the worst setup path at SS and hold path at FF through each pin that the
+# ECO connected, its spares' and the released cells'
 source $build_dir/eco_plan.tcl
-set outputs [get_pins -of_objects [get_cells $eco_spares] -filter "direction == output"]
-set file $build_dir/reports/final_eco_paths.txt
-file delete $file
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    tee -append -file $file [list report_checks -corner $corner -path_delay $delay -through $outputs \
-      -group_path_count 8 -fields {slew cap fanout}]
+proc worst_path {pin delay corner} {
+  set paths [find_timing_paths -through $pin -path_delay $delay -corner $corner]
+  if {![llength $paths]} {
+    return "none"
   }
+  set path [lindex $paths 0]
+  return [format "%.1f %s %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
 }
+set file [open $build_dir/reports/final_eco_paths.txt w]
+puts $file "pin setup_SS_ps start end | hold_FF_ps start end"
+foreach pin [lsort -unique [lmap edit $eco_edits { string cat [lindex $edit 0]/[lindex $edit 1] }]] {
+  puts $file "$pin [worst_path [get_pins $pin] max slow] | [worst_path [get_pins $pin] min fast]"
+}
+close $file

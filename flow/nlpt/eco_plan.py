@@ -400,13 +400,26 @@ def main():
     by_cell = {}
     for name, pin, net in edits:
         by_cell.setdefault(name, []).append(f"{pin}={net}")
+
+    # each net's driver after the change: the plan's own outputs, the
+    # renamed flops' outputs, else release 1.3's
+    new_driver = {net: name for name, pin, net in edits if pin in OUTPUTS}
+    for old, new in renames:
+        new_driver[new] = design.driver(old)[0]
+
+    def driver_after(net):
+        if net in new_driver:
+            return new_driver[net]
+        return design.driver(net)[0] if net in design.drivers else None
+
     for name, pins in by_cell.items():
         where = places[name]
         used = name.startswith("spare_")
         gaps = []
         for pin, net in [item.split("=", 1) for item in pins]:
-            if net in design.drivers and pin not in OUTPUTS:
-                gaps.append(distance(places[design.driver(net)[0]], where))
+            source = driver_after(net)
+            if source and pin not in OUTPUTS:
+                gaps.append(distance(places[source], where))
         far = f", farthest driver {max(gaps):.1f} um" if gaps else ""
         say(f"  {name} ({design.cell(name)}{', spare' if used else ''}) at {where[0]:.2f} {where[1]:.2f}: {' '.join(pins)}{far}")
     say("")
