@@ -184,7 +184,9 @@ $(clock_checks): check-clock-latency-%:
 	  env DB=$(CLOCK_DB) CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) SPEF=$(CLOCK_SPEF) \
 	  $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_clock_latency.tcl)
 
-# flat timing of both levels, from their final netlists and parasitics
+# flat timing of both levels, from their final netlists and parasitics, with
+# the ECO's own constraints on the ECO's layout
+checked_sdc = $(if $(filter $(eco),$(NLPT_BUILD)),$(eco_sdc))
 flat_inputs = $(call level_netlist,nlpt) $(call level_netlist,nlpt_tile) \
   $(call level_spef,nlpt) $(call level_spef,nlpt_tile)
 
@@ -194,7 +196,7 @@ check-flat-timing:
 $(flat_checks): check-flat-timing-%:
 	$(call needs,$(call flat_inputs,$*),flat_timing $(subst -, ,$*))
 	$(call check,flat_timing $(subst -, ,$*),$(checks)/flat_timing/$*.log,\
-	  env CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) \
+	  env CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) EXTRA_SDC='$(checked_sdc)' \
 	  TOP_NETLIST=$(word 1,$(call flat_inputs,$*)) TILE_NETLIST=$(word 2,$(call flat_inputs,$*)) \
 	  TOP_SPEF=$(word 3,$(call flat_inputs,$*)) TILE_SPEF=$(word 4,$(call flat_inputs,$*)) \
 	  REPORT=$(checks)/flat_timing/$*_paths.txt \
