@@ -1,6 +1,34 @@
 --- a/tb/nlpt_tb.sv
 +++ b/tb/nlpt_tb.sv
-@@ -944,13 +944,466 @@
+@@ -129,9 +129,12 @@
+   end
+ 
+   // watchdog
++  longint watchdog_end;
++
+   initial begin
+     #1;
+-    #(watchdog_ps);
++    watchdog_end = $time + watchdog_ps;
++    while ($time < watchdog_end) #(watchdog_end - $time);
+     fail($sformatf("watchdog: test %s still running", test));
+     $display("BENCH FAIL watchdog");
+     $finish;
+@@ -487,6 +490,13 @@
+     presetn = 1;
+   endtask
+ 
++  // both resets at their minimum length, and a fresh watchdog time for the next sequence of the run
++  task automatic restart();
++    pulse_resets(1, 1);
++    apb_align();
++    watchdog_end = $time + watchdog_ps;
++  endtask
++
+   task automatic set_traffic(int kind, bit with_gaps = 0);
+     traffic = kind;
+     gaps = with_gaps;
+@@ -944,13 +954,489 @@
      clk_wait(20);
    endtask
  
@@ -173,7 +201,6 @@
 +    end
 +    set_traffic(QUIET);
 +    clk_wait(60);
-+    close_run();
 +  endtask
 +
 +  task automatic run_long_hold();
@@ -231,7 +258,6 @@
 +    if (moved == 0) miss("no long tap moved after freeze_long was cleared");
 +    set_traffic(QUIET);
 +    clk_wait(60);
-+    close_run();
 +  endtask
 +
 +  task automatic run_long_traffic();
@@ -294,7 +320,6 @@
 +    apb_write(12'h000, 32'h0000_0030);
 +    set_traffic(QUIET);
 +    clk_wait(60);
-+    close_run();
 +  endtask
 +
 +  task automatic run_long_tap_write();
@@ -342,7 +367,6 @@
 +    if (value == 32'h0012_3456) miss("tap loaded while held did not adapt after release");
 +    set_traffic(QUIET);
 +    clk_wait(60);
-+    close_run();
 +  endtask
 +
 +  // rst_n clears the accumulators, and the refresh holds the long taps again
@@ -400,7 +424,6 @@
 +    if (nonzero == 0) miss("no short tap adapted after rst_n");
 +    set_traffic(QUIET);
 +    clk_wait(60);
-+    close_run();
 +  endtask
 +
 +  // presetn clears CONTROL, and the refresh that follows releases the long taps
@@ -453,48 +476,94 @@
 +    end
 +    set_traffic(QUIET);
 +    clk_wait(60);
-+    close_run();
 +  endtask
 +
-   // both resets from time zero
-   initial begin : main
-     #1;
-     case (test)
-       "workload", "apb", "gaps", "full_scale", "rst_n", "presetn", "both_resets",
-       "sweep_write_rst_n", "sweep_read_rst_n", "sweep_write_presetn", "sweep_read_presetn",
--      "tap_write": ;
-+      "tap_write", "freeze_long_control", "freeze_long_hold", "freeze_long_traffic",
-+      "freeze_long_tap_write", "freeze_long_rst_n", "freeze_long_presetn": ;
-       default: begin
-         fail($sformatf("unknown test %s", test));
-         $display("BENCH FAIL");
-@@ -976,6 +1429,12 @@
-       "sweep_write_presetn": run_sweep(0, 1, 0);
-       "sweep_read_presetn":  run_sweep(0, 1, 1);
-       "tap_write":           run_tap_write();
++  task automatic run_long_sequence(string name);
++    int previous = errors;
++    case (name)
 +      "freeze_long_control":   run_control_bits();
 +      "freeze_long_hold":      run_long_hold();
 +      "freeze_long_traffic":   run_long_traffic();
 +      "freeze_long_tap_write": run_long_tap_write();
 +      "freeze_long_rst_n":     run_long_rst_n();
 +      "freeze_long_presetn":   run_long_presetn();
++      default: ;
++    endcase
++    $display("%s: done at clk cycle %0d, %0d mismatches", name, clk_edges, errors - previous);
++  endtask
++
++  // the six sequences in one run
++  task automatic run_freeze_long();
++    run_long_sequence("freeze_long_control");
++    restart();
++    run_long_sequence("freeze_long_hold");
++    restart();
++    run_long_sequence("freeze_long_traffic");
++    restart();
++    run_long_sequence("freeze_long_tap_write");
++    restart();
++    run_long_sequence("freeze_long_rst_n");
++    restart();
++    run_long_sequence("freeze_long_presetn");
++  endtask
++
+   // both resets from time zero
+   initial begin : main
+     #1;
+     case (test)
+-      "workload", "apb", "gaps", "full_scale", "rst_n", "presetn", "both_resets",
++      "workload", "apb", "gaps", "full_scale", "rst_n", "presetn", "rst_n_then_presetn", "both_resets",
+       "sweep_write_rst_n", "sweep_read_rst_n", "sweep_write_presetn", "sweep_read_presetn",
+-      "tap_write": ;
++      "tap_write", "freeze_long", "freeze_long_control", "freeze_long_hold", "freeze_long_traffic",
++      "freeze_long_tap_write", "freeze_long_rst_n", "freeze_long_presetn": ;
+       default: begin
+         fail($sformatf("unknown test %s", test));
+         $display("BENCH FAIL");
+@@ -970,12 +1456,26 @@
+       "full_scale":    run_full_scale();
+       "rst_n":         run_single_reset(1, 0);
+       "presetn":       run_single_reset(0, 1);
++      "rst_n_then_presetn": begin
++        run_single_reset(1, 0);
++        restart();
++        run_single_reset(0, 1);
++      end
+       "both_resets":   run_single_reset(1, 1);
+       "sweep_write_rst_n":   run_sweep(1, 0, 0);
+       "sweep_read_rst_n":    run_sweep(1, 0, 1);
+       "sweep_write_presetn": run_sweep(0, 1, 0);
+       "sweep_read_presetn":  run_sweep(0, 1, 1);
+       "tap_write":           run_tap_write();
++      "freeze_long": begin
++        run_freeze_long();
++        close_run();
++      end
++      "freeze_long_control", "freeze_long_hold", "freeze_long_traffic",
++      "freeze_long_tap_write", "freeze_long_rst_n", "freeze_long_presetn": begin
++        run_long_sequence(test);
++        close_run();
++      end
        default: ;
      endcase
  
 --- a/designs/nlpt.json
 +++ b/designs/nlpt.json
-@@ -51,7 +51,13 @@
+@@ -44,14 +44,14 @@
+       "+test=apb",
+       "+test=gaps +verilator+rand+reset+2 +verilator+seed+11",
+       "+test=full_scale +verilator+rand+reset+2 +verilator+seed+12",
+-      "+test=rst_n",
+-      "+test=presetn",
++      "+test=rst_n_then_presetn +verilator+rand+reset+2 +verilator+seed+17",
+       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13",
+       "+test=sweep_write_rst_n",
        "+test=sweep_read_rst_n",
        "+test=sweep_write_presetn",
        "+test=sweep_read_presetn +verilator+rand+reset+2 +verilator+seed+14",
 -      "+test=tap_write +verilator+rand+reset+2 +verilator+seed+15"
 +      "+test=tap_write +verilator+rand+reset+2 +verilator+seed+15",
-+      "+test=freeze_long_control",
-+      "+test=freeze_long_hold",
-+      "+test=freeze_long_traffic +verilator+rand+reset+2 +verilator+seed+16",
-+      "+test=freeze_long_tap_write",
-+      "+test=freeze_long_rst_n",
-+      "+test=freeze_long_presetn +verilator+rand+reset+2 +verilator+seed+17"
++      "+test=freeze_long +verilator+rand+reset+2 +verilator+seed+16"
      ]
    },
    "spec": "doc/specification.rst",
