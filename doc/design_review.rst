@@ -299,3 +299,77 @@ agreed that the top cannot meet the 2% share with the 30 um reach.
 
 The plan's own miss, the top's share, stands as a listed miss with its
 figure in the run record and the README.
+
+Long-tap freeze on the spare cells (release 1.4)
+------------------------------------------------
+
+The ECO plan of release 1.4 (*thornback-nlpt specification*, Long-tap freeze
+on the spare cells) was reviewed in one pass by a reviewer who had no part in
+it, against release 1.3's routed netlist, the ECO's netlist and the
+interface. The next state of every changed register was compared with the
+patched RTL, exhaustively or by a solver, the bench was run on the ECO's
+netlist, and the ECO's netlist was run in lockstep with the patched RTL
+through each reset alone and both together at 41 offsets across a CONTROL
+write. No functional fault was found. The faults below were in the plan's
+figures, one interface bound, the base check and the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The path table gave +54.0 ps of hold at FF from the hold register
+       to the read data, a path whose hold the constraints set false; the
+       figure was that of CONTROL bit 1 to the read data.
+     - low
+     - The row shows no hold check, as in release 1.3.
+     - The ECO's final stage report of every moved pin's worst paths.
+   * - E2
+     - The plan measured distances only to drivers that release 1.3 had,
+       so the compute copy's AO22 read 36.2 um (to its hold select) where
+       CONTROL bit 1's inverter is 41.1 um away.
+     - low
+     - The plan takes each new net's driver from its own edits; the
+       specification gives 41.1 um.
+     - The plan's report (run 26).
+   * - E3
+     - The path table left out the APB inputs to the read data through the
+       new read term (+1890.0 ps), the worst new pclk path, and two of its
+       figures were in no report of the build.
+     - low
+     - The row is added, and the final stage writes the worst setup and
+       hold path through every pin that the ECO connected.
+     - ``reports/final_eco_paths.txt`` (run 26).
+   * - E4
+     - The interface said the refresh after ``rst_n`` starts within three
+       pclk periods of its rise; with a CONTROL read answered during the
+       reset it starts at the fourth edge (19,998 ps at worst).
+     - low
+     - Four pclk periods, five in silicon; the conclusion (long before edge
+       s+68) stands.
+     - The bench's ``rst_n`` sweep with an access held across the end of
+       the reset.
+   * - E5
+     - No bench run set freeze_long and applied both resets together.
+     - low
+     - A run with bit 1 set and the long taps loaded, both resets at their
+       minimum length, and an access swept across their ends.
+     - The bench's freeze_long run (see run 26).
+   * - E6
+     - The ECO stage reads release 1.3's database, whose content no digest
+       held: a planted clock fault in ``final.odb`` would have passed until
+       sign-off's frozen check.
+     - low
+     - The ECO stage writes the database that it reads as DEF and stops
+       unless that equals the final DEF's digest.
+     - A damaged copy stopped the stage (run 26).
+   * - E7
+     - The plan said the long-tap pins' fan-in cones reach only g0 to g3.
+     - low
+     - Fan-out cones.
+     - Wording.

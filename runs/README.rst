@@ -349,3 +349,13 @@ sign-off deck's markers in rules that stock blocks do not break.
      - 0
      - 0
      - 108,531
+   * - 26
+     - nlpt_eco
+     - df7f128
+     - the long-tap freeze on release 1.3's spares, routed and signed off (working build)
+     - +44.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 108,531

@@ -7,7 +7,8 @@ name = "floorplan_cell_over_tile"
 build = "make fault-cell_over_tile"
 command = "make check-floorplan-nlpt NLPT_BUILD=build/nlpt_eco"
 says = "FAIL floorplan nlpt"
-needs = ["build/nlpt_eco/placed.odb"]
+# the ECO keeps release 1.3's placement, so the floorplan is checked there
+needs = ["build/nlpt/placed.odb"]
 
 [[fault]]
 name = "clock_latency_past_the_tree"
