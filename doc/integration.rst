@@ -153,16 +153,16 @@ used and are left open.
 Both ends of a pair are registers inside the macros, clocked at T0+3 on the
 sending side and T0+4 on the receiving side. Timed on the macro's own models,
 two abutted instances on one ``clk`` of 952 ps with their pins joined by no
-wire have these slacks (release 1.3, run 25):
+wire have these slacks (release 1.4's models, run 26):
 
 ===========================  ==============  ==============
 direction                    setup, SS       hold, FF
 ===========================  ==============  ==============
-north to south               +400.1 ps       +183.0 ps
-south to north               +441.5 ps       +166.0 ps
+north to south               +398.4 ps       +183.8 ps
+south to north               +443.0 ps       +165.1 ps
 ===========================  ==============  ==============
 
-The two sides together take 521.9 ps of the cycle at most, against the 760 ps
+The two sides together take 523.6 ps of the cycle at most, against the 760 ps
 that the budgets of 380 ps allow.
 
 Ring closure at the ends of the stack
@@ -198,13 +198,13 @@ Clocks
 ``clk`` and ``pclk`` enter at the southwest corner. Inside the macro each
 runs on its own balanced tree, and the models give its latency as clock tree
 paths, from an ideal edge at the pin to the earliest and latest register
-(release 1.3, run 25):
+(release 1.4, run 26; the ECO left the trees as release 1.3 built them):
 
 =======  ================  ================  ====================
 corner   ``clk`` ps        ``pclk`` ps       ``clk`` min. period
 =======  ================  ================  ====================
 SS       501.0 to 568.1    514.2 to 532.2    952.0 ps
-TT       394.0 to 451.2    377.7 to 391.8    710.1 ps
+TT       394.0 to 451.2    377.7 to 391.8    711.3 ps
 FF       327.3 to 383.4    296.7 to 309.0    529.4 ps
 =======  ================  ================  ====================
 
@@ -214,18 +214,18 @@ its paths to the tiles' ``scan_en`` pins then set that period.
 With ``scan_en`` static, as in function, the tiles' registers need 943.9 ps
 (the tile model's minimum period at SS).
 
-The port registers alone span 528.4 to 563.4 ps at SS (mean 545.2 ps) and
-344.3 to 366.0 ps at FF (mean 354.2 ps) for ``clk``, and 525.7 to 531.8 ps
-and 302.2 to 308.9 ps for ``pclk``, with the routed macro's parasitics.
+The port registers alone span 528.4 to 563.4 ps at SS (mean 545.4 ps) and
+344.3 to 366.0 ps at FF (mean 354.3 ps) for ``clk``, and 525.7 to 531.8 ps
+and 302.2 to 309.0 ps for ``pclk``, with the routed macro's parasitics.
 
 The chip's registers that meet the macro's ports must be clocked as if they
 lay inside it. The port budgets count from the macro's port registers, so
 the chip's tree must bring its own registers' edges to the ``clk`` pin's
-arrival plus the port registers' mean latency, 545.2 ps at SS and 354.2 ps
+arrival plus the port registers' mean latency, 545.4 ps at SS and 354.3 ps
 at FF, and any offset from that comes out of the budgets above. Between
 abutted instances, a difference in ``clk`` arrival at their pins moves the
 neighbour-power paths. It must stay below the smallest slack in the table of
-the previous section, 166.0 ps by the models with no chip wire, and should be
+the previous section, 165.1 ps by the models with no chip wire, and should be
 kept to a few tens of picoseconds so that the chip's own uncertainty fits.
 
 Supply and bumps
