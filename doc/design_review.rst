@@ -357,9 +357,12 @@ figures, one interface bound, the base check and the bench.
    * - E5
      - No bench run set freeze_long and applied both resets together.
      - low
-     - A run with bit 1 set and the long taps loaded, both resets at their
-       minimum length, and an access swept across their ends.
-     - The bench's freeze_long run (see run 26).
+     - Open: a sequence of the freeze_long run with bit 1 set and the long
+       taps loaded, both resets at their minimum length and an access swept
+       across their ends was written and not yet run. Each freeze_long
+       sequence starts after both resets together, but checks nothing of
+       them.
+     - None yet (run 26 lists it).
    * - E6
      - The ECO stage reads release 1.3's database, whose content no digest
        held: a planted clock fault in ``final.odb`` would have passed until

@@ -186,7 +186,12 @@ What failed or went unchecked
 * The plan's review (*thornback-nlpt design review*, E1 to E7) found no
   functional fault; it corrected figures of the plan and one bound of the
   interface, added the digest check of the base database, and asked for a
-  bench run of both resets with freeze_long set.
+  bench run of both resets with freeze_long set. That sequence was written
+  and not run in time for the release, so E5 stays open: the bench applies
+  both resets together before each freeze_long sequence, with bit 1 set from
+  the one before, but checks nothing of that reset. The plan's reviewer ran
+  the ECO's netlist in lockstep with the patched RTL through both resets at
+  41 offsets, with no mismatch, which is a simulation outside the bench.
 * The rtl check rests 125 compare points of the LMS's long-term sum on
   random cycles, as in release 1.3; none of them is in the changed logic.
 * The changed nets were routed with the router's own settings; no antenna
