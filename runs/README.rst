@@ -359,3 +359,23 @@ sign-off deck's markers in rules that stock blocks do not break.
      - 0
      - 0
      - 108,531
+   * - 27
+     - nlpt_tile
+     - 1dca118
+     - make signoff --release, clean checkout, PASS (release 1.4)
+     - +8.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 4,455
+   * - 27
+     - nlpt_eco
+     - 1dca118
+     - make signoff --release, clean checkout, PASS (release 1.4)
+     - +44.7
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 108,531

@@ -18,45 +18,99 @@ are in `doc/`. The tools and which one runs each step are in
 
 ## Sign-off state
 
-The design is **signed off and released as 1.3**, with one listed miss of
-its own (below). Release 1.3 implements both levels again from synthesis,
-with the TAP write of release 1.2 in the RTL, spare cells at both levels,
-and the port budgets' reference registers picked on estimated wires. One
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
-7bc80e9 (run 25) gave SIGNOFF PASS at `nlpt_tile` and at `nlpt` under
-the release bars, and the hand-off views were built; `make abutment` passed
-on the identical layout of the working build (run 24).
-Every own check passed but one: the top's spare cells take 3.99% of its
-placed cells against 2% (`make check-spares`, listed in `signoff/pending`).
-Releases 1.2 (commit 3f5065e, run 23), 1.1 (commit 2d8a335, run 20) and 1.0
-(commit 20a28fe, run 17) stay buildable from their commits. Figures below
-come from run 25 unless the row names another run.
+Release 1.4 adds CONTROL bit 1, freeze_long, which holds the long taps g0 to
+g3 while the short taps adapt (*thornback-nlpt specification*, Tap update),
+as a metal-only ECO on release 1.3's spare cells (below). The design is
+**signed off and released as 1.4**, with one listed miss of its own (below).
+One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
+1dca118 (run 27) rebuilt release 1.3's tile and top equal to their release
+by sha256, made the ECO on them, and gave SIGNOFF PASS at `nlpt_tile` and at
+`nlpt_eco` (release 1.4's top) under the release bars; the hand-off views
+were built from the ECO's top, and `make abutment` passed on the identical
+layout of the working build (run 26). Every own check passed but one: the
+top's spare cells take 3.99% of its placed cells against 2% (`make
+check-spares`, listed in `signoff/pending`); the ECO could not change that,
+since it keeps release 1.3's base layers.
+Figures below come from run 27 unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | compute clock at SS, tile | 952 ps | setup +8.5 ps, TNS 0 (sign-off) | 25 |
-| compute clock at SS, top | 952 ps | setup +44.7 ps, TNS 0 (sign-off) | 25 |
-| hold at FF, tile / top | met | +12.7 ps / +10.6 ps (sign-off) | 25 |
-| flat timing across both levels | met | setup +8.1 ps at SS, hold +8.5 ps at FF | own check, 25 |
-| throughput | 16 symbols per cycle | 16 (bench workload) | 25 |
-| tap-update loop | at most 36 cycles | 29 | 25 |
-| port-register clock latency at SS | 450 to 590 ps | 528.4 to 563.4 ps (clk), 525.7 to 531.8 ps (pclk) | own check, 25 |
-| port-register skew at SS | at most 100 ps | 35.0 ps (clk), 6.1 ps (pclk) | own check, 25 |
-| distance from the port mean (design target) | 30 ps | 18.2 ps at SS, 11.8 ps at FF | own check, 25 |
+| compute clock at SS, top | 952 ps | setup +44.7 ps, TNS 0 (sign-off) | 27 |
+| hold at FF, tile / top | met | +12.7 ps / +10.6 ps (sign-off) | 25 / 27 |
+| flat timing across both levels | met | setup +8.1 ps at SS, hold +10.6 ps at FF | own check, 27 |
+| throughput | 16 symbols per cycle | 16 (bench workload) | 27 |
+| tap-update loop | at most 36 cycles | 29 | 27 |
+| port-register clock latency at SS | 450 to 590 ps | 528.4 to 563.4 ps (clk), 525.7 to 531.8 ps (pclk) | own check, 27 |
+| port-register skew at SS | at most 100 ps | 35.0 ps (clk), 6.1 ps (pclk) | own check, 27 |
+| distance from the port mean (design target) | 30 ps | 18.0 ps at SS, 11.6 ps at FF | own check, 27 |
 | tile utilization | 58% | 58% at floorplan; placed 61.8% with the spares, 61.3% without | own check, 25 |
 | channels between tiles | at most 10 um | 5.13 um | 25 |
-| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2, unchanged | 25 |
-| layers | tile M1 to M5, top M1 to M7, M8/M9 power | as stated | own floorplan check, sign-off routing |
+| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2, unchanged | 27 |
+| layers | tile M1 to M5, top M1 to M7, M8/M9 power | as stated; the ECO changed M2 to M7 and V1 to V6 | own checks, sign-off routing, 27 |
 | static IR drop, tile | 0.5% | 0.21% | 25 |
-| static IR drop, top | 2.0% | 1.56% VDD, 1.75% VSS (12.3 mV) | 25 |
-| SLVT share | at most 28% | 0% of 354,666 cells | own check, 25 |
-| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 25 |
-| timing models of the macro | 5 ps or 3% | worst arc 3.3%, 14.0%, 4.6% of the bar at SS, TT, FF | own check, 25 |
-| DRC, tile / top | no rule beyond a stock block's | pass / pass | 25 |
-| LVS, tile / top | clean | clean / clean | 25 |
-| neighbour powers across two abutted instances | 380 ps each way | 521.9 ps of 760 ps used; hold +166.0 ps at FF; M9 straps joined | 25 |
-| spare flop within 30 um of every register, on its clock | tile / top | 26.4 um / 27.9 um | own check, 25 |
-| spare cells, share of placed cells | at most 2% | tile 0.78%; **top 3.99% (missed)** | own check, 25 |
+| static IR drop, top | 2.0% | 1.56% VDD, 1.75% VSS (12.3 mV) | 27 |
+| SLVT share | at most 28% | 0% of 354,666 cells | own check, 27 |
+| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 27 |
+| timing models of the macro | 5 ps or 3% | worst arc 3.3%, 3.7%, 4.6% of the bar at SS, TT, FF | own check, 27 |
+| DRC, tile / top | no rule beyond a stock block's | pass / pass | 25 / 27 |
+| LVS, tile / top | clean | clean / clean | 25 / 27 |
+| neighbour powers across two abutted instances | 380 ps each way | 523.6 ps of 760 ps used; hold +165.1 ps at FF; M9 straps joined | 26 |
+| spare flop within 30 um of every register, on its clock | tile / top | 26.4 um / 27.9 um, with the free spares | own check, 27 |
+| spare cells, share of placed cells | at most 2% | tile 0.78%; **top 3.99% (missed)** | own check, 27 |
+
+## Release 1.4
+
+Release 1.4 is made on release 1.3's routed top, which make rebuilds from
+release 1.3's RTL and flow scripts (unchanged in this tree) into
+`build/nlpt` and holds to its sha256 digests (`eco/release_1_3.sha256`). The
+RTL, model and bench changes are patches in `eco/`, which make applies to a
+copy (`make eco-sources`). The plan (`flow/nlpt/eco_plan.py`) finds the cut
+points in release 1.3's netlist by query and picks the nearest spare groups;
+the ECO stage (`flow/nlpt/16_eco.tcl`) rewires 13 spares, moves 64 pins and
+routes the 32 changed nets alone, with every other net held and checked
+unchanged; the final stage streams the GDS and extracts it into
+`build/nlpt_eco`, and release 1.3's view scripts write the abstract and the
+models from it. The tile is not touched. `signoff/nlpt_eco.toml` signs it
+off with release 1.3's limits and checks, a `[frozen]` table of the base
+layers, ports, pins, pin order, outline, clock tree and the M8 and M9 mesh,
+and goals of no cell added, removed, moved or resized. The plan had a review
+of its own (*thornback-nlpt design review*, E1 to E7), and the run record is
+run 26.
+
+| target of release 1.4 | limit | release 1.4 (run 27) |
+|---|---|---|
+| cells added, removed, moved, resized | none | none |
+| nets routed again | at most the plan's 34 and 2 | 34 (32 nets, 2 renamed) |
+| layers changed | M1 to M7 and their vias only | M2 to M7, V1 to V6 |
+| top placed cells | at most 42,172 | 41,834 |
+| macro power at TT on the workload | at most 290 mW | 279.9 mW |
+| tile final DEF, netlist and GDS | release 1.3's | equal by sha256 |
+| outline, LEF pins, pin tables | release 1.3's | unchanged |
+
+Against release 1.3 (run 25 against run 27):
+
+| figure | release 1.3 | release 1.4 |
+|---|---|---|
+| spare cells used / free | 0 / 1,584 | 13 / 1,571 |
+| top placed cells | 41,834 | 41,834 |
+| top wire length | 640,782 um | 641,035 um |
+| top setup at SS / hold at FF | +44.7 / +10.6 ps | +44.7 / +10.6 ps |
+| flat setup at SS / hold at FF | +8.1 / +8.5 ps | +8.1 / +10.6 ps |
+| freeze to the long taps, setup at SS | +245.6 ps | +210.9 ps |
+| macro power at TT | 279.9 mW | 279.9 mW |
+| IR drop, top | 1.75% | 1.75% |
+| macro models, worst arc of the bar at SS / TT / FF | 3.3% / 14.0% / 4.6% | 3.3% / 3.7% / 4.6% |
+| bench runs (of sign-off's twelve) | 12 | 12, six freeze_long sequences in one and rst_n with presetn in another |
+
+To rebuild release 1.3 from this tree, `make nlpt_tile-final nlpt_tile-views
+nlpt-final nlpt-views nlpt-pin_map` builds its tile and top; `signoff run
+signoff/nlpt.toml` signs the top off, `make checks` runs the own checks on it
+(`NLPT_BUILD` defaults to `build/nlpt`), and `make handoff
+HANDOFF_TOP=build/nlpt HANDOFF_EXTRA_SDC=` builds its hand-off views. Releases
+1.3 (commit 7bc80e9, run 25), 1.2 (commit 3f5065e, run 23), 1.1 (commit
+2d8a335, run 20) and 1.0 (commit 20a28fe, run 17) also stay buildable from
+their own commits.
 
 ## Release 1.3
 
@@ -193,7 +247,11 @@ measured size replaces the planned 450,000.
 
 Open items are in `signoff/pending`: the top's spare share. Weaknesses that
 no check fails on are listed in the run records and the integration notes:
-two mutants that the bench cannot see, the register file's write clock
+the bench has no sequence that sets freeze_long and applies both resets
+together with an access across their end (design review E5, written and not
+run); the draw of mutants held none in release 1.4's new lines, which were
+tested with faults planted by hand (run 26); two mutants that the bench
+cannot see, the register file's write clock
 inverted (run 13) and `reset` inverted in the accumulators' clock-gate
 enable, which changes only the first edge of a compute reset taken while
 frozen (run 22); the tile's setup slack of +8.5 ps, limited by 28 ps of
@@ -202,47 +260,59 @@ typical-only model under the IR drop, power and the paths through them; the
 bump rows across the shared edge of two instances, which carry the same net
 57.45 um apart; the macro model's minimum period at SS (952.0 ps), which
 comes from `scan_en`'s single-cycle arcs, kept with what the chip must do
-about them (integration notes, Scan); the spares, with which no change has
-been tried; and the top's design repair buffers, chained by repair on long
+about them (integration notes, Scan); and the top's design repair buffers, chained by repair on long
 nets, where planned repeater lines were tried and dropped (run 19).
 
 ## Hand-off
 
-`make handoff` builds the views for the chip into `build/handoff/`: the
-merged GDS, the LEF abstract, Liberty at SS, TT and FF, the netlists of both
+`make handoff` builds the views for the chip into `build/handoff/` from
+release 1.4's top (`build/nlpt_eco`): the merged GDS, the LEF abstract, Liberty at SS, TT and FF, the netlists of both
 levels, SPEF, the integration constraints of both modes (the templates in
 `handoff/` with the reference registers found on the routed macro) and the
 pin tables (committed in `handoff/` and held to the rebuilt ones by the
-sign-off's rebuilt check). `make abutment` checks two abutted instances: DRC across the
+sign-off's rebuilt check). The integration constraints end with the ECO's
+crossing constraint. `make abutment` checks two abutted instances: DRC across the
 shared edge, straps and pins, and the neighbour-power paths on the macro's
 own models. `doc/integration.rst` is the hand-off note.
 
 ## Release
 
-Release 1.3 is commit 7bc80e9. From a clean checkout of that commit,
-`make signoff SIGNOFF_ARGS=--release` (run 25, 98 minutes) gave:
+Release 1.4 is commit 1dca118. From a clean checkout of that commit,
+`make signoff SIGNOFF_ARGS=--release` (run 27, 100 minutes) gave:
 
+* the rebuilt tile and release 1.3 top equal to run 25's by sha256, and the
+  ECO made on them;
 * `signoff run signoff/nlpt_tile.toml --release`: SIGNOFF PASS, 29 checks;
-* `make handoff`: every view built, the reference registers found on the
-  routed macro, and both integration constraints timing the top as the
-  flow's do;
-* `signoff run signoff/nlpt.toml --release`: SIGNOFF PASS, 32 checks;
-* `make checks`: every own check passed except `check-spares-nlpt` (the
-  top's share, 3.99% against 2%).
+* `make handoff`: every view built from the ECO's top, and both integration
+  constraints timing it as the flow's constraints do;
+* `signoff run signoff/nlpt_eco.toml --release`: SIGNOFF PASS, 33 checks, with no
+  cell added, removed, moved or resized and 34 nets routed again;
+* `make checks check-masks NLPT_BUILD=build/nlpt_eco`: every own check passed
+  except `check-spares-nlpt` (the top's share, 3.99% against 2%); the masks
+  that differ from release 1.3 are M2 to M7 and V1 to V6.
 
 `make abutment` passed on the working build, whose final DEF and netlist of
-both levels equal the release run's by sha256. The commits after 7bc80e9
-change only run records and documents.
+both levels equal the release run's by sha256. The commits after 1dca118
+change only run records, documents and the text of the open item. CI on a clean clone of commit
+1806bd9, whose later commits up to the release change documents only, passed
+its nine steps in 11 minutes on a shared machine.
+
+Release 1.3 is commit 7bc80e9 (run 25, SIGNOFF PASS at `nlpt_tile` and
+`nlpt` under the release bars, every own check passing but the top's spare
+share).
 
 ## Building
 
 `make` builds the tile through detailed placement, and `make nlpt` the top.
 `make nlpt_tile-final nlpt_tile-views` carries the tile through clock tree,
 routing, ECO, fill and GDS, and writes its LEF and Liberty views; `make
-nlpt-final nlpt-views` does the same for the top. `make spare-pictures` draws
+nlpt-final nlpt-views` does the same for release 1.3's top, and `make
+nlpt_eco` makes release 1.4's ECO on it into `build/nlpt_eco`. `make spare-pictures` draws
 both levels with their spare groups marked. `make signoff` rebuilds every
-level from a clean checkout to GDS, runs the sign-off command on the tile
-and then the top, and runs the project's own checks (`make checks`); `make
+level from a clean checkout to GDS, ECO included, runs the sign-off command
+on the tile and then on the ECO's top (`signoff/nlpt_eco.toml`), and runs
+the project's own checks on it (`make checks check-masks
+NLPT_BUILD=build/nlpt_eco`); `make
 signoff SIGNOFF_ARGS=--record` also records the runs' figures in
 `runs/signoff.csv`, and `make signoff SIGNOFF_ARGS=--release` applies the
 release bars. Every stage is redone only when the content of its inputs
@@ -250,6 +320,7 @@ changes. Build results go to `build/`.
 
 The test command, which CI runs, is `bash .ci/run` (it calls `make ci`): the
 bench, coverage and mutants of both levels through the sign-off command,
+the patched bench of release 1.4 on the ECO's configuration,
 the tile through detailed placement with two equivalence proofs of its
 stitched netlist against the RTL, the top through detailed placement, early
 sign-off of both levels, and the floorplan check.
@@ -263,7 +334,8 @@ the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the design, one module per file |
+| `rtl/` | the design, one module per file (release 1.3) |
+| `eco/` | release 1.4's patches of the RTL, the model and the bench, and release 1.3's digests |
 | `model/` | the reference models of the top and the tile, their shared arithmetic, and the register file's two-port model |
 | `tb/` | the self-checking testbenches of the top and the tile |
 | `constraints/` | SDC for each level and mode |
