@@ -293,9 +293,9 @@ Release 1.4 is commit 1dca118. From a clean checkout of that commit,
 
 `make abutment` passed on the working build, whose final DEF and netlist of
 both levels equal the release run's by sha256. The commits after 1dca118
-change only run records, documents and the text of the open item. CI on a clean clone of commit
-1806bd9, whose later commits up to the release change documents only, passed
-its nine steps in 11 minutes on a shared machine.
+change only run records, documents and the text of the open item. CI (`bash .ci/run`) on a
+clean clone of this tree after run 27's record passed its nine steps in 680
+seconds.
 
 Release 1.3 is commit 7bc80e9 (run 25, SIGNOFF PASS at `nlpt_tile` and
 `nlpt` under the release bars, every own check passing but the top's spare
