@@ -86,7 +86,7 @@ nlpt_tile_final := $(tile)/final.odb $(tile)/final.def $(tile)/final.v $(tile)/f
   nlpt_tile-power nlpt_tile-global_place nlpt_tile-scan_stitch \
   nlpt_tile-detail_place nlpt_tile-picture nlpt_tile-cts nlpt_tile-route \
   nlpt_tile-eco nlpt_tile-final nlpt_tile-views nlpt_tile-abstract \
-  nlpt_tile-early nlpt_tile-signoff clean-nlpt_tile
+  nlpt_tile-early nlpt_tile-signoff nlpt_tile-release clean-nlpt_tile
 
 all: nlpt_tile
 nlpt_tile: nlpt_tile-detail_place nlpt_tile-picture
@@ -135,6 +135,12 @@ nlpt_tile-early: $(tile)/placed.def
 nlpt_tile-signoff: $(nlpt_tile_final)
 	signoff run signoff/nlpt_tile.toml --out build/signoff/nlpt_tile -j 4
 
+# The tile is release 1.3's: its RTL and scripts are unchanged, and its
+# rebuilt layout must equal release 1.3's by sha256.
+nlpt_tile-release: $(nlpt_tile_final)
+	@sha256sum --check --strict flow/nlpt_tile/release_1_3.sha256 \
+	  || { echo "nlpt_tile: the rebuilt tile is not release 1.3's"; exit 1; }
+
 clean-nlpt_tile:
 	rm -rf $(tile)
 
@@ -152,25 +158,21 @@ FORCE:
 # hand-off
 # The views for the chip in build/handoff: the routed macro's GDS with its
 # tiles, its abstract and timing models, both levels' netlists and
-# parasitics, the integration constraints and the pin tables. The macro is
-# the ECO's top of release 1.4 (HANDOFF_TOP), or release 1.3's with
-# HANDOFF_TOP=build/nlpt and HANDOFF_EXTRA_SDC empty.
+# parasitics, the integration constraints and the pin tables. HANDOFF_TOP
+# names the top's build folder.
 
 handoff := build/handoff
 abutment := build/abutment
 corners := SS TT FF
-HANDOFF_TOP ?= build/nlpt_eco
-HANDOFF_EXTRA_SDC ?= constraints/nlpt_freeze_long.sdc
-handoff_target := $(if $(filter build/nlpt_eco,$(HANDOFF_TOP)),nlpt_eco,nlpt-final nlpt-views nlpt-pin_map)
+HANDOFF_TOP ?= build/nlpt
 
 .PHONY: handoff abutment abutment-drc abutment-timing-SS abutment-timing-FF
 
 # The extraction rules have one corner, so one SPEF of each level serves
 # SS, TT and FF, linked under each corner's name. The integration
 # constraints are filled in from the templates in handoff/ with the
-# reference registers that the flow's constraints pick on the routed macro,
-# and the ECO's own constraints follow them.
-handoff: $(handoff_target) nlpt_tile-final
+# reference registers that the flow's constraints pick on the routed macro.
+handoff: nlpt-final nlpt-views nlpt-pin_map nlpt_tile-final
 	@mkdir -p $(handoff)
 	cp $(HANDOFF_TOP)/final.gds $(handoff)/nlpt.gds
 	cp $(HANDOFF_TOP)/abstract/nlpt.lef $(foreach corner,$(corners),$(HANDOFF_TOP)/abstract/nlpt_$(corner).lib) $(handoff)/
@@ -183,14 +185,8 @@ handoff: $(handoff_target) nlpt_tile-final
 	done
 	cp doc/integration.rst $(handoff)/
 	python3 handoff/reference_registers.py --out $(handoff) --netlist $(HANDOFF_TOP)/final.v --spef $(HANDOFF_TOP)/final.spef
-	for mode in func shift; do \
-	  cat constraints/nlpt_$$mode.sdc $(HANDOFF_EXTRA_SDC) > $(handoff)/flow_$$mode.sdc || exit 1; \
-	  for sdc in $(HANDOFF_EXTRA_SDC); do cat $$sdc >> $(handoff)/nlpt_$$mode.sdc || exit 1; done; \
-	done
 	python3 handoff/pin_tables.py --lef $(handoff)/nlpt.lef --flow-map $(HANDOFF_TOP)/pin_map.csv --out $(handoff)
-	python3 handoff/check_sdc.py --netlist $(HANDOFF_TOP)/final.v --spef $(HANDOFF_TOP)/final.spef \
-	  --flow $(handoff)/flow_{mode}.sdc
-	rm -f $(handoff)/flow_*.sdc
+	python3 handoff/check_sdc.py --netlist $(HANDOFF_TOP)/final.v --spef $(HANDOFF_TOP)/final.spef
 	cd $(handoff) && sha256sum nlpt* integration.rst > SHA256SUMS
 
 # Two copies of the macro abutted north to south: the kit's DRC deck across

@@ -83,9 +83,10 @@ set_max_delay -ignore_clock_latency -from $acknowledge_toggle -to $acknowledge_f
 set_false_path -hold -from $request_toggle -to $request_first
 set_false_path -hold -from $acknowledge_toggle -to $acknowledge_first
 
-# CONTROL and the tap index are held while a request is open, and the clk
-# side takes them two clk edges after the toggle has arrived
-set held_words [get_cells {u_apb_regs.control* u_apb_regs.index*}]
+# CONTROL with its freeze_long bit and the tap index are held while a
+# request is open, and the clk side takes them two clk edges after the
+# toggle has arrived
+set held_words [get_cells {u_apb_regs.control* u_apb_regs.freeze_long* u_apb_regs.index*}]
 set held_takers [get_cells {u_config_sync.freeze* u_config_sync.step* u_config_sync.leak* u_config_sync.hold*}]
 set_max_delay -ignore_clock_latency -from $held_words -to $held_takers 952
 # the held words come from pclk, which has no phase to clk

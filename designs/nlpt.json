@@ -44,14 +44,14 @@
       "+test=apb",
       "+test=gaps +verilator+rand+reset+2 +verilator+seed+11",
       "+test=full_scale +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=rst_n",
-      "+test=presetn",
+      "+test=rst_n_then_presetn +verilator+rand+reset+2 +verilator+seed+17",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+13",
       "+test=sweep_write_rst_n",
       "+test=sweep_read_rst_n",
       "+test=sweep_write_presetn",
       "+test=sweep_read_presetn +verilator+rand+reset+2 +verilator+seed+14",
-      "+test=tap_write +verilator+rand+reset+2 +verilator+seed+15"
+      "+test=tap_write +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=freeze_long +verilator+rand+reset+2 +verilator+seed+16"
     ]
   },
   "spec": "doc/specification.rst",

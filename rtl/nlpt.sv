@@ -64,11 +64,13 @@ module nlpt
   logic [LANES-1:0]                       tile_scan_out;
   logic [TAPS-1:0][ACC_WIDTH-1:0]         accumulators;
   logic                                   freeze;
+  logic                                   freeze_long;
   logic [TAPS-1:0][3:0]                   step;
   logic [TAPS-1:0][4:0]                   leak;
   logic                                   req;
   logic                                   req_seen;
   logic [9:0]                             control;
+  logic                                   control_freeze_long;
   logic [3:0]                             index;
   logic                                   tap_write;
   logic [ACC_WIDTH-1:0]                   tap_value;
@@ -172,6 +174,7 @@ module nlpt
     .scan_en        (scan_en),
     .chain_end      (chain[LANES]),
     .freeze         (freeze),
+    .freeze_long    (freeze_long),
     .step           (step),
     .leak           (leak),
     .loading        (loading),
@@ -190,6 +193,7 @@ module nlpt
     .apb_reset     (apb_reset_clk),
     .req           (req),
     .control       (control),
+    .control_freeze_long (control_freeze_long),
     .index         (index),
     .tap_write     (tap_write),
     .tap_value     (tap_value),
@@ -197,6 +201,7 @@ module nlpt
     .req_seen      (req_seen),
     .hold          (hold),
     .freeze        (freeze),
+    .freeze_long   (freeze_long),
     .step          (step),
     .leak          (leak),
     .loading       (loading),
@@ -221,6 +226,7 @@ module nlpt
     .hold          (hold),
     .req           (req),
     .control       (control),
+    .freeze_long   (control_freeze_long),
     .index         (index),
     .tap_write     (tap_write),
     .tap_value     (tap_value)

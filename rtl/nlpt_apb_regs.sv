@@ -17,6 +17,7 @@ module nlpt_apb_regs
   input  logic [ACC_WIDTH-1:0] hold,
   output logic                 req,
   output logic [9:0]           control,
+  output logic                 freeze_long,
   output logic [3:0]           index,
   output logic                 tap_write,
   output logic [ACC_WIDTH-1:0] tap_value
@@ -63,7 +64,7 @@ module nlpt_apb_regs
   assign tap_access = state == IDLE && !refresh && access && !apb_pwrite && tap_word && !compute_reset;
   assign tap_load = state == IDLE && !refresh && access && apb_pwrite && tap_word && !compute_reset;
 
-  assign control_data = {19'd0, control[9:5], control[4:1], 3'd0, control[0]};
+  assign control_data = {19'd0, control[9:5], control[4:1], 2'd0, freeze_long, control[0]};
   assign status_data = {20'd0, 4'(SHORT_HALF_LENGTH), 7'd0, compute_reset};
   assign hold_data = 32'($signed(hold));
 
@@ -88,8 +89,10 @@ module nlpt_apb_regs
   always_ff @(posedge control_clk) begin
     if (apb_reset) begin
       control <= {5'd0, 4'd8, 1'b0};
+      freeze_long <= 1'b0;
     end else begin
       control <= {apb_pwdata[12:8], apb_pwdata[7:4], apb_pwdata[0]};
+      freeze_long <= apb_pwdata[1];
     end
   end
 

@@ -6,6 +6,7 @@ module nlpt_config_sync
   input  logic                           apb_reset,
   input  logic                           req,
   input  logic [9:0]                     control,
+  input  logic                           control_freeze_long,
   input  logic [3:0]                     index,
   input  logic                           tap_write,
   input  logic [ACC_WIDTH-1:0]           tap_value,
@@ -13,6 +14,7 @@ module nlpt_config_sync
   output logic                           req_seen,
   output logic [ACC_WIDTH-1:0]           hold,
   output logic                           freeze,
+  output logic                           freeze_long,
   output logic [TAPS-1:0][3:0]           step,
   output logic [TAPS-1:0][4:0]           leak,
   output logic                           loading,
@@ -49,10 +51,12 @@ module nlpt_config_sync
   always_ff @(posedge clk) begin
     if (compute_reset) begin
       freeze <= 1'b0;
+      freeze_long <= 1'b0;
       step <= {TAPS{4'd8}};
       leak <= '0;
     end else if (apply) begin
       freeze <= control[0];
+      freeze_long <= control_freeze_long;
       step <= {TAPS{control[4:1]}};
       leak <= {TAPS{control[9:5]}};
     end

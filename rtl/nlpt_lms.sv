@@ -6,6 +6,7 @@ module nlpt_lms
   input  logic                                  scan_en,
   input  logic [CHAIN_WIDTH-1:0]                chain_end,
   input  logic                                  freeze,
+  input  logic                                  freeze_long,
   input  logic [TAPS-1:0][3:0]                  step,
   input  logic [TAPS-1:0][4:0]                  leak,
   input  logic                                  loading,
@@ -84,12 +85,13 @@ module nlpt_lms
     .gated_clk   (accumulator_clk)
   );
 
-  // a tap write, or the hold while frozen, in place of the update
+  // a tap write, or the hold while frozen, in place of the update; the
+  // long taps also hold while freeze_long is set
   always_comb begin
     for (int tap = 0; tap < TAPS; tap++) begin
       accumulator_update[tap] = reset ? '0 : accumulator_next[tap];
       accumulator_held[tap] = load[tap] ? load_value : accumulators[tap];
-      held[tap] = !reset && (load[tap] || freeze);
+      held[tap] = !reset && (load[tap] || freeze || (tap >= SHORT_TAPS && freeze_long));
     end
   end
 

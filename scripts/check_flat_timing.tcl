@@ -43,12 +43,6 @@ if {$::env(TILE_SPEF) ne ""} {
 
 set ::clock_tree_built 1
 read_sdc constraints/nlpt_$mode.sdc
-# an ECO's own constraints, which name its new registers
-if {[info exists ::env(EXTRA_SDC)]} {
-  foreach sdc $::env(EXTRA_SDC) {
-    read_sdc $sdc
-  }
-}
 set_propagated_clock [all_clocks]
 tee -variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated} $annotation -> unannotated] || ![regexp {Found (\d+) partially} $annotation -> partly]} {

@@ -2,9 +2,9 @@ include = ["signoff/nlpt.limits.toml", "signoff/nlpt.checks.toml", "signoff/nlpt
 design = "designs/nlpt.json"
 patience = 2
 
-# targets of the top's own placed cells, 40,500 and the 1,672 of its spare
-# groups, and of the macro's power at TT on the workload (the hold and
-# repair buffers and the macro's placed cells are counted by make checks)
+# targets of the top's own placed cells, at most release 1.3's count, and of
+# the macro's power at TT on the workload (the hold and repair buffers and
+# the macro's placed cells are counted by make checks)
 [[goal]]
 figure = "placed_cells"
 max = 42172
@@ -72,7 +72,7 @@ reason = "request toggle and acknowledge of the configuration handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.control*", "u_apb_regs.index*", "u_apb_regs.tap_value*", "u_apb_regs.tap_write*",
+from = ["u_apb_regs.control*", "u_apb_regs.freeze_long*", "u_apb_regs.index*", "u_apb_regs.tap_value*", "u_apb_regs.tap_write*",
         "u_config_sync.hold*"]
 reason = "words held while the handshake's request is open, taken after its synchronizer"
 
