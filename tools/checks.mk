@@ -20,7 +20,7 @@ flat_checks := $(foreach case,$(corner_modes),check-flat-timing-$(case))
 model_checks := $(foreach corner,SS TT FF,check-tile-models-$(corner))
 macro_model_checks := $(foreach corner,SS TT FF,check-macro-models-$(corner))
 
-.PHONY: checks check-masks signoff census $(own_checks) $(floorplan_checks) $(scan_checks) \
+.PHONY: checks signoff census $(own_checks) $(floorplan_checks) $(scan_checks) \
   $(clock_checks) $(flat_checks) $(model_checks) $(macro_model_checks)
 
 checks:
@@ -45,8 +45,7 @@ endef
 # resistances, as signoff extracts them. The rules have one corner, so the
 # same parasitics serve SS, TT and FF. Reading the layout's own files keeps a
 # check and its planted faults on the layout just built.
-# The top's folder is NLPT_BUILD: build/nlpt for release 1.3's layout, or
-# build/nlpt_eco for the ECO's.
+# The top's folder is NLPT_BUILD, build/nlpt unless named.
 NLPT_BUILD ?= build/nlpt
 level_dir = $(if $(filter nlpt,$(1)),$(NLPT_BUILD),build/$(1))
 level_netlist = $(call level_dir,$(1))/final.v
@@ -114,22 +113,12 @@ check-pin-map:
 	$(call check,pin_map,$(checks)/pin_map.log,\
 	  python3 scripts/check_pin_map.py --def $(NLPT_BUILD)/$(LAYOUT_STAGE).def --lef $(TOP_LEF) --map $(NLPT_BUILD)/pin_map.csv)
 
-# the mask layers that the ECO changed, from the merged GDS of release 1.3's
-# top and the ECO's; only M1 to M7 and their vias may differ
-check-masks:
-	$(call needs,build/nlpt/final.gds $(eco)/final.gds,masks)
-	$(call check,masks,$(checks)/masks/masks.log,\
-	  $(or $(PYTHON_EXE),python3) scripts/changed_layers.py --before build/nlpt/final.gds --after $(eco)/final.gds \
-	  --top nlpt --out $(checks)/masks)
-
-# four-state reset of the top's RTL, with the kit's model of the clock gate;
-# the ECO's layout is checked with the patched copy of the RTL
+# four-state reset of the top's RTL, with the kit's model of the clock gate
 cell_model_folder := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-checked_rtl = $(if $(filter $(eco),$(NLPT_BUILD)),$(eco_rtl_files),$(nlpt_rtl))
 
-check-reset: $(if $(filter build/nlpt_eco,$(NLPT_BUILD)),build/eco/nlpt.json)
+check-reset:
 	$(call check,reset,$(checks)/reset/nlpt.log,\
-	  $(POPPY) sim $(checked_rtl) model/fakeregfile_64x64.sv $(cell_model_folder)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(POPPY) sim $(nlpt_rtl) model/fakeregfile_64x64.sv $(cell_model_folder)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  tests/cases/nlpt_reset_tb.sv --top nlpt_reset_tb -nospecify --threads $(CHECK_THREADS))
 
 # Scan shift on each level's final netlist. A level without one yet is
@@ -184,9 +173,7 @@ $(clock_checks): check-clock-latency-%:
 	  env DB=$(CLOCK_DB) CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) SPEF=$(CLOCK_SPEF) \
 	  $(LAYPNR) -threads $(CHECK_THREADS) -no_splash -exit scripts/check_clock_latency.tcl)
 
-# flat timing of both levels, from their final netlists and parasitics, with
-# the ECO's own constraints on the ECO's layout
-checked_sdc = $(if $(filter $(eco),$(NLPT_BUILD)),$(eco_sdc))
+# flat timing of both levels, from their final netlists and parasitics
 flat_inputs = $(call level_netlist,nlpt) $(call level_netlist,nlpt_tile) \
   $(call level_spef,nlpt) $(call level_spef,nlpt_tile)
 
@@ -196,7 +183,7 @@ check-flat-timing:
 $(flat_checks): check-flat-timing-%:
 	$(call needs,$(call flat_inputs,$*),flat_timing $(subst -, ,$*))
 	$(call check,flat_timing $(subst -, ,$*),$(checks)/flat_timing/$*.log,\
-	  env CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) EXTRA_SDC='$(checked_sdc)' \
+	  env CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) \
 	  TOP_NETLIST=$(word 1,$(call flat_inputs,$*)) TILE_NETLIST=$(word 2,$(call flat_inputs,$*)) \
 	  TOP_SPEF=$(word 3,$(call flat_inputs,$*)) TILE_SPEF=$(word 4,$(call flat_inputs,$*)) \
 	  REPORT=$(checks)/flat_timing/$*_paths.txt \
@@ -262,21 +249,19 @@ fault-%: tests/faults/%.tcl
 	@NLPT_BUILD=$(NLPT_BUILD) $(LAYPNR) -no_splash -exit $< > $(checks)/fault-$*.log 2>&1 || { tail -n 20 $(checks)/fault-$*.log; exit 1; }
 	@grep '^fault:' $(checks)/fault-$*.log
 
-# Every level from a clean checkout to GDS: release 1.3's tile and top, and
-# the ECO's top on them. Signoff runs on the tile and on the ECO's top (after
-# the hand-off views, whose pin tables it holds to the committed ones), and
-# every own check runs on the ECO's layout. All of them run, and the target
-# fails if any of them failed. SIGNOFF_ARGS goes to both runs (--record, for
-# one). signoff/nlpt.toml signs off release 1.3's top on its own.
+# Every level from a clean checkout to GDS: release 1.3's tile, held to its
+# sha256, and the top. Signoff runs on the tile and on the top (after the
+# hand-off views, whose pin tables it holds to the committed ones), and every
+# own check runs. All of them run, and the target fails if any of them
+# failed. SIGNOFF_ARGS goes to both runs (--record, for one).
 SIGNOFF_ARGS ?=
 
 signoff:
-	$(MAKE) nlpt_tile nlpt_tile-final nlpt_tile-views
+	$(MAKE) nlpt_tile nlpt_tile-final nlpt_tile-views nlpt_tile-release
 	$(MAKE) nlpt nlpt-final nlpt-views nlpt-pin_map
-	$(MAKE) nlpt_eco
 	@status=0; \
 	signoff run signoff/nlpt_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run signoff/nlpt_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k checks check-masks NLPT_BUILD=$(eco) || status=1; \
+	signoff run signoff/nlpt.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
-# continuous integration: function and mutants, the ECO's patched bench,
-# the tile through detailed placement (and on to its views, which the top's
-# placement and early run read), equivalence of its netlists with the RTL, early sign-off of both
+# continuous integration: function and mutants, the tile through detailed
+# placement (and on to its views, which the top's placement and early run
+# read), equivalence of its netlists with the RTL, early sign-off of both
 # levels and the floorplan check; `make ci` ends with a count of the steps
 
 GATESYN ?= gatesyn
@@ -8,7 +8,7 @@ EQCHECK ?= eqcheck
 CI_THREADS ?= 8
 ci := build/ci
 
-ci_steps := ci-function ci-eco-function ci-tile-function ci-tile-layout ci-tile-equivalence \
+ci_steps := ci-function ci-tile-function ci-tile-layout ci-tile-equivalence \
   ci-tile-early ci-top-layout ci-top-early ci-floorplan
 
 .PHONY: ci $(ci_steps)
@@ -29,11 +29,6 @@ ci:
 
 ci-function:
 	signoff run signoff/nlpt.toml --only lock,design,bench,coverage,mutants --out $(ci)/nlpt -j $(CI_THREADS)
-
-# release 1.4's patched RTL, model and bench on the ECO's configuration
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/nlpt_eco.toml --only lock,design,bench --out $(ci)/nlpt_eco -j $(CI_THREADS)
 
 ci-tile-function:
 	signoff run signoff/nlpt_tile.toml --only lock,design,bench,coverage,mutants --out $(ci)/nlpt_tile -j $(CI_THREADS)
