@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Spare-cell groups of the final layouts: cover of the registers by spare flops on their clocks, share and structure."""
+"""Spare-cell groups of the final layouts: cover of the registers by spare flops on their clocks and by gate
+groups, share and structure."""
 
 import argparse
 import math
@@ -9,8 +10,18 @@ import sys
 from views import ViewError
 
 CLOCKS = {"nlpt_tile": ("clk",), "nlpt": ("clk", "pclk")}
-TYPES = ("flop", "inv", "buf", "nand", "nor", "aoi", "oai", "xor", "mux")
-SPARE = re.compile(r"spare_(\d\d)_([a-z]+)_([01])$")
+GATES = ("inv", "buf", "nand", "nor", "aoi", "oai", "xor", "mux")
+FAMILIES = {"tie": ("TIELO",), "flop": ("SDF",), "inv": ("INV",), "buf": ("BUF",), "nand": ("NAND",),
+            "nor": ("NOR",), "aoi": ("AOI",), "oai": ("OAI",), "xor": ("XOR", "XNOR"), "mux": ("AO22", "MUX")}
+SPARE = re.compile(r"spare_([fg]?\d\d)_([a-z]+)_([01])$")
+
+# a mixed group serves both as a flop group and as a gate group
+KINDS = {"": "mixed", "f": "flop", "g": "gate"}
+MEMBERS = {
+    "mixed": {("tie", "0")} | {(kind, drive) for kind in ("flop",) + GATES for drive in "01"},
+    "flop": {("tie", "0"), ("flop", "0"), ("inv", "0")},
+    "gate": {("tie", "0")} | {(kind, drive) for kind in GATES for drive in "01"},
+}
 REGISTER = re.compile(r"(SDF|DFF|DFH|DHL|DLL|ASYNC)")
 PHYSICAL = re.compile(r"(FILLER|DECAP|TAPCELL)")
 REPEATER = re.compile(r"(BUF|HB|INV|CKINV)")
@@ -178,17 +189,25 @@ class Level:
         return None
 
 
+def kind_of(group):
+    return KINDS[group[:-2]]
+
+
 def groups_of(level, problems):
-    """{group: {(type, drive): instance}} of every spare_* component."""
+    """{group: {(type, drive): instance}} of every spare_* component; a group
+    is NN (mixed), fNN (flop) or gNN (gate)."""
     groups = {}
     for name in level.components:
         if not name.startswith("spare_"):
             continue
         match = SPARE.match(name)
-        if not match or match.group(2) not in TYPES + ("tie",):
-            problems.append(f"{name} does not read as spare_NN_type_n")
+        if not match:
+            problems.append(f"{name} reads as none of spare_NN_type_n, spare_fNN_type_n, spare_gNN_type_n")
             continue
         group, kind, drive = match.groups()
+        if (kind, drive) not in MEMBERS[kind_of(group)]:
+            problems.append(f"{name} is not a member of a {kind_of(group)} group")
+            continue
         groups.setdefault(group, {})[(kind, drive)] = name
     return groups
 
@@ -210,32 +229,29 @@ def used(level, name, kind, group):
 
 
 def structure(level, groups, problems, taken):
-    """Spare flops of every group that are still free, as (name, clock),
-    after the group checks; the spares that a change used go to taken."""
+    """Free spare flops as (name, clock) and free gates of the gate and mixed
+    groups as (name, group), after the group checks; the spares that a change
+    used go to taken."""
     flops = []
+    gates = []
     for group, members in sorted(groups.items()):
-        kinds = {kind for kind, _ in members}
-        if "tie" not in kinds:
-            problems.append(f"group {group} has no tie cell")
-        for kind in TYPES:
-            for drive in "01":
-                if (kind, drive) not in members:
-                    problems.append(f"group {group} has no {kind}_{drive}")
+        group_kind = kind_of(group)
+        for kind, drive in sorted(MEMBERS[group_kind] - members.keys()):
+            problems.append(f"{group_kind} group {group} has no {kind}_{drive}")
 
         clocks = set()
         for (kind, drive), name in sorted(members.items()):
             master = level.master(name)
             pins = level.library.cells[master][2]
-            if kind != "tie" and used(level, name, kind, group):
-                taken.append(name)
+            if not master.startswith(FAMILIES[kind]):
+                problems.append(f"{name} is a {master}, not a {' or '.join(FAMILIES[kind])} cell")
                 continue
             if kind == "tie":
-                if not master.startswith("TIE"):
-                    problems.append(f"{name} is a {master}, not a tie cell")
-            elif kind == "flop":
-                if not master.startswith("SDF"):
-                    problems.append(f"{name} is a {master}, not a scan flop")
-                    continue
+                continue
+            if used(level, name, kind, group):
+                taken.append(name)
+                continue
+            if kind == "flop":
                 tie = level.tie_of(name, "D")
                 if not tie or not level.master(tie).startswith("TIELO") or not tie.startswith(f"spare_{group}_tie_"):
                     problems.append(f"{name} D is not tied low by the tie cell of group {group}")
@@ -245,25 +261,29 @@ def structure(level, groups, problems, taken):
                     clocks.add(clock)
                 else:
                     problems.append(f"{name} has no clock: {reason}")
-            else:
-                for pin, direction in sorted(pins.items()):
-                    net = level.net_of.get((name, pin))
-                    if direction == "INPUT" and not level.tie_of(name, pin):
-                        problems.append(f"{name} input {pin} is not tied (net {net or 'none'})")
-                    elif direction == "OUTPUT" and net and len(level.nets[net]) > 1:
-                        problems.append(f"{name} output {pin} drives net {net}")
+                continue
+
+            for pin, direction in sorted(pins.items()):
+                net = level.net_of.get((name, pin))
+                tie = level.tie_of(name, pin)
+                if direction == "INPUT" and not (tie and tie.startswith(f"spare_{group}_tie_")):
+                    problems.append(f"{name} input {pin} is not tied by the tie cell of group {group} (net {net})")
+                elif direction == "OUTPUT" and net and len(level.nets[net]) > 1:
+                    problems.append(f"{name} output {pin} drives net {net}")
+            if group_kind != "flop":
+                gates.append((name, group))
         if len(clocks) > 1:
             problems.append(f"group {group} has flops on {' and '.join(sorted(clocks))}")
-    return flops
+    return flops, gates
 
 
-def nearest(point, flops):
-    """(distance, name, clock) of the nearest spare flop, Manhattan, in um."""
+def nearest(point, cells):
+    """(distance, name, tag) of the nearest of (name, tag, centre) cells, Manhattan, in um."""
     best = (math.inf, None, None)
-    for name, clock, (x, y) in flops:
+    for name, tag, (x, y) in cells:
         distance = abs(x - point[0]) + abs(y - point[1])
         if distance < best[0]:
-            best = (distance, name, clock)
+            best = (distance, name, tag)
     return best
 
 
@@ -273,15 +293,24 @@ def check(level, args, table):
     problems = []
     clocks = CLOCKS[level.design]
 
-    # groups and their flops
+    # groups, their free flops and gates
     groups = groups_of(level, problems)
-    spares = sum(len(members) for members in groups.values())
+    spares = sum(name.startswith("spare_") for name in level.components)
     if not spares:
         raise ViewError(f"{level.path} holds no spare cell")
     taken = []
-    flops = [(name, clock, level.centre(name)) for name, clock in structure(level, groups, problems, taken)]
-    print(f"{label}: {len(taken)} spare cells used, {spares - len(groups) - len(taken)} left besides the tie cells"
+    flops, gates = structure(level, groups, problems, taken)
+    flops = [(name, clock, level.centre(name)) for name, clock in flops]
+    gates = [(name, group, level.centre(name)) for name, group in gates]
+    members = sum(len(cells) for cells in groups.values())
+    ties = sum(kind == "tie" for cells in groups.values() for kind, _ in cells)
+    print(f"{label}: {len(taken)} spare cells used, {members - ties - len(taken)} left besides the tie cells"
           + (f" ({', '.join(taken)})" if taken else ""))
+    counts = []
+    for group_kind in KINDS.values():
+        found = [cells for group, cells in groups.items() if kind_of(group) == group_kind]
+        counts.append(f"{len(found)} {group_kind} groups ({sum(map(len, found))} cells)")
+    print(f"{label}: {', '.join(counts)}")
 
     # registers by clock, the spare flops that a change used among them
     registers = {}
@@ -298,8 +327,9 @@ def check(level, args, table):
     total = sum(len(names) for names in registers.values())
     print(f"{label}: {total} registers, {len(groups)} groups, {len(flops)} free spare flops with a clock")
 
-    # cover on each clock
+    # cover on each clock, with the nearest gate group of each register
     failures = 0
+    cover = []
     elsewhere = 0
     for clock in clocks:
         names = registers.get(clock, [])
@@ -319,7 +349,10 @@ def check(level, args, table):
             if distance > args.max_distance:
                 far.append(f"{name} {distance:.1f} um from {flop or 'no flop'}")
             worst = max(worst, (distance, name, flop), key=lambda item: item[0])
-            table.append(f"{level.design}\t{name}\t{clock}\t{flop or '-'}\t{distance:.2f}\t{other[1] or '-'}\t{other[2] or '-'}\t{other[0]:.2f}")
+            gate = nearest(point, gates)
+            cover.append((gate[0], name, gate[1], gate[2]))
+            table.append(f"{level.design}\t{name}\t{clock}\t{flop or '-'}\t{distance:.2f}\t{other[1] or '-'}\t{other[2] or '-'}\t{other[0]:.2f}"
+                         f"\t{gate[2] or '-'}\t{gate[0]:.2f}")
         line = (f"{label} clock {clock}: worst {worst[0]:.1f} um from {worst[1]} to {worst[2]}, "
                 f"{over} of {len(names)} registers over {args.max_distance:g} um, {len(own)} spare flops")
         if not own:
@@ -329,6 +362,23 @@ def check(level, args, table):
             print(f"{label} clock {clock}: past {args.max_distance:g} um: {entry}")
         failures += over > 0
     print(f"{label}: {elsewhere} of {total} registers have their nearest spare flop on another clock")
+
+    # cover by gate groups
+    spread = len({group for _, group, _ in gates})
+    far = sorted(entry for entry in cover if entry[0] > args.max_gate_distance)
+    if not gates:
+        print(f"FAIL {label} gates: no free gate of a gate or mixed group, for {total} registers")
+        failures += 1
+    elif cover:
+        distance, name, gate, group = max(cover)
+        line = (f"{label} gates: worst {distance:.1f} um from {name} to {gate} of group {group}, "
+                f"{len(far)} of {total} registers over {args.max_gate_distance:g} um, {spread} groups with free gates")
+        print(f"FAIL {line}" if far else line)
+        for distance, name, gate, group in far:
+            print(f"{label} gates: past {args.max_gate_distance:g} um: {name} {distance:.1f} um from group {group}")
+        failures += len(far) > 0
+    else:
+        print(f"{label} gates: no registers, {spread} groups with free gates")
 
     # share
     placed = sum(not PHYSICAL.match(master) for master, _ in level.components.values())
@@ -351,8 +401,9 @@ def main():
     parser.add_argument("--tech", required=True, help="the technology LEF")
     parser.add_argument("--lef", required=True, nargs="+", help="cell and macro LEFs")
     parser.add_argument("--max-distance", type=float, default=30.0, help="register to spare flop, um")
+    parser.add_argument("--max-gate-distance", type=float, default=60.0, help="register to gate group, um")
     parser.add_argument("--max-share", type=float, default=2.0, help="spare cells of the placed cells, percent")
-    parser.add_argument("--registers", help="table of every register's nearest spare flops")
+    parser.add_argument("--registers", help="table of every register's nearest spare flops and gate group")
     args = parser.parse_args()
     levels = [(design, path) for design, path in (("nlpt_tile", args.tile), ("nlpt", args.top)) if path]
     if not levels:
@@ -365,7 +416,7 @@ def main():
         print(f"FAIL spares: {error}")
         return 1
 
-    table = ["level\tregister\tclock\tspare_flop\tdistance_um\tnearest_flop\tnearest_clock\tnearest_um"]
+    table = ["level\tregister\tclock\tspare_flop\tdistance_um\tnearest_flop\tnearest_clock\tnearest_um\tgate_group\tgate_um"]
     failed = []
     for design, path in levels:
         try:

@@ -57,3 +57,11 @@ command = "make check-flat-timing-SS-func"
 says = "FAIL flat_timing SS func"
 needs = ["build/nlpt/final.v", "build/nlpt_tile/final.v",
          "build/nlpt/final.spef", "build/nlpt_tile/final.spef"]
+
+# the gate group nearest to the most registers removed
+[[fault]]
+name = "spares_gate_group_removed"
+build = "python3 tests/faults/drop_gate_group.py build/nlpt/final.def"
+command = "make check-spares-nlpt"
+says = "FAIL spares nlpt gates"
+needs = ["build/nlpt/final.def", "build/nlpt_tile/abstract/nlpt_tile.lef"]

@@ -1,7 +1,7 @@
 source flow/common/stage.tcl
 source flow/nlpt/settings.tcl
 source flow/nlpt/column.tcl
-source flow/common/spares.tcl
+source flow/nlpt/spares.tcl
 
 read_views $flavours $dont_use
 read_macros
@@ -10,7 +10,8 @@ read_constraints $func_sdc
 free_top_scan_enable $scan_enable
 
 set block [ord::get_db_block]
-puts "spares: [insert_spares $spare_radius $spare_mix $spare_flops $spare_tie] groups"
+lassign [insert_split_spares $spare_flop_radius $spare_gate_radius $spare_flop $spare_inverter $spare_mix $spare_tie] flop_groups gate_groups
+puts "spares: $flop_groups flop groups, $gate_groups gate groups"
 
 proc centre {object} {
   set box [$object getBBox]

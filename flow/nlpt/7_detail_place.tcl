@@ -1,5 +1,5 @@
 source flow/common/stage.tcl
-source flow/common/spares.tcl
+source flow/nlpt/spares.tcl
 source flow/nlpt/settings.tcl
 source flow/nlpt/column.tcl
 
@@ -25,7 +25,9 @@ repair_timing -setup
 detailed_placement
 
 # spare groups for registers moved past the bound, then every group held
-puts "spares: [repair_spare_cover $spare_bound $spare_radius $spare_mix $spare_flops $spare_tie] groups added"
+lassign [repair_split_cover $spare_flop_bound $spare_gate_bound $spare_flop_radius $spare_gate_radius \
+  $spare_flop $spare_inverter $spare_mix $spare_tie] flop_groups gate_groups
+puts "spares: $flop_groups flop groups, $gate_groups gate groups added"
 detailed_placement
 hold_spares
 global_connect

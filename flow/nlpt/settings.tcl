@@ -39,15 +39,19 @@ set pin_depth 0.384
 set pair_offset 0.480
 
 # spares
-# Groups of two scan flops and the common gates in two drive strengths, the
-# two-input mux as AO22 with the group's inverter on its select, since the
-# kit has no mux cell. LVT, since a swap of flavour changes the base layers.
-# A group lies within 27 um of every register on its clock once placed, and
-# registers that repair and legalisation move past 28 um get a group of
-# their own, which leaves 2 um of the 30 um bound to the later stages.
-set spare_radius 27
-set spare_bound 28
-set spare_flops {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L}
+# Flop groups of one scan flop with an inverter for its output and a tie,
+# within 27 um of every register on their clock, and gate groups of the
+# common gates in two strengths with a tie, within 56 um of every register
+# (specification, Spare cells). The mux is an AO22. LVT, since a swap of
+# flavour changes the base layers. Registers that repair and legalisation
+# move past 28 um of a flop or 58 um of a gate group get a group of their
+# own, which leaves 2 um of the 30 and 60 um bounds to the later stages.
+set spare_flop_radius 27
+set spare_flop_bound 28
+set spare_gate_radius 56
+set spare_gate_bound 58
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_inverter INVx1_ASAP7_75t_L
 set spare_mix {
   inv  INVx1_ASAP7_75t_L    INVx2_ASAP7_75t_L
   buf  BUFx2_ASAP7_75t_L    BUFx4_ASAP7_75t_L

@@ -15,7 +15,8 @@ body = text[start.end():end + 1]
 
 # the group nearest to the most registers, so that some of them lose their cover
 components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", body, re.M)
-flops = [(name[6:8], int(x), int(y)) for name, _, x, y in components if re.match(r"spare_\d\d_flop_[01]$", name)]
+flops = [(re.match(r"spare_(f?\d\d)_flop_[01]$", name), int(x), int(y)) for name, _, x, y in components]
+flops = [(match.group(1), x, y) for match, x, y in flops if match]
 if not flops:
     sys.exit(f"{path}: no spare flop")
 served = {}
