@@ -101,3 +101,34 @@ ci-tile-equivalence: ci-tile-layout
 	  grep Verdict synth_stitched.log; [ $$status -eq 0 ]
 
 comma := ,
+
+# Equivalence of the top's synthesized netlist with its RTL, the tiles and
+# register files compared at their pins. Run outside CI, for the release's
+# record.
+eq_top = $(realpath build)/equivalence/nlpt
+eq_top_macro_libs = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+.PHONY: nlpt-equivalence
+
+nlpt-equivalence: build/nlpt/1_synth/netlist.v
+	@rm -rf $(eq_top) && mkdir -p $(eq_top)/in
+	$(GATESYN) ref --top nlpt --blackbox nlpt_tile $(addprefix --lib ,$(eq_libs) $(eq_top_macro_libs)) \
+	  -o $(eq_top)/in/rtl.v $(nlpt_rtl) > $(eq_top)/ref.log 2>&1 \
+	  || { tail -n 20 $(eq_top)/ref.log; exit 1; }
+	cp build/nlpt/1_synth/netlist.v $(eq_top)/in/synth.v
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/rtl.v', 'in/rtl.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/rtl.v.boxes']"; \
+	  echo "verilog_design1_top: 'nlpt'"; \
+	  echo "verilog_design2_top: 'nlpt'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(eq_libs) $(eq_top_macro_libs),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['$(realpath build)/nlpt/1_synth/stages']"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "threads: 4"; } > $(eq_top)/rtl_synth.yaml
+	cd $(eq_top) && $(EQCHECK) --config rtl_synth.yaml > rtl_synth.log 2>&1; status=$$?; \
+	  grep Verdict rtl_synth.log; [ $$status -eq 0 ]

@@ -15,7 +15,8 @@ nlpt_tile_fast := $(TILE_VIEWS)/nlpt_tile_FF.lib
 
 nlpt_settings := flow/common/platform.tcl flow/nlpt/settings.tcl \
   constraints/nlpt_func.sdc $(constraint_helpers) $(nlpt_tile_views)
-nlpt_procs := flow/common/stage.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/spare_sites.py flow/nlpt/column.tcl $(layout_hooks)
+nlpt_procs := flow/common/stage.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/spare_sites.py flow/nlpt/spares.tcl \
+  flow/nlpt/column.tcl $(layout_hooks)
 nlpt_late_procs := $(nlpt_procs) flow/nlpt/clock.tcl $(nlpt_tile_fast)
 
 # routing and the ECO take a fixed count of threads, so that the tile's
