@@ -65,8 +65,12 @@ build/$(1)/spares.png: build/$(1)/spares_picture.stamp
 	  || { tail -n 20 build/$(1)/logs/spares_picture.log; exit 1; }
 endef
 
+# the top's floorplan with its flop and gate groups marked
+build/nlpt/spare_groups.png: build/nlpt/final.def scripts/floorplan_picture.py scripts/power_map.py
+	python3 scripts/floorplan_picture.py --def $< --out $@ --spares
+
 .PHONY: spare-pictures
-spare-pictures: build/nlpt_tile/spares.png build/nlpt/spares.png
+spare-pictures: build/nlpt_tile/spares.png build/nlpt/spares.png build/nlpt/spare_groups.png
 
 # nlpt_tile
 # nlpt_tile runs through detailed placement; the clock tree, routing, ECO,

@@ -4,7 +4,8 @@
 Colours: tiles light blue with a dark outline, register files orange, rows
 of the west and east strips pale green, the south block and the north strip
 pale yellow, the channels between tiles white, standard cells grey dots, and
-the clock trunk, spine, taps and row branches red.
+the clock trunk, spine, taps and row branches red. With --spares, flop
+groups are blue squares and gate groups magenta ones.
 """
 
 import argparse
@@ -20,8 +21,11 @@ STRIP = (215, 235, 200)
 SOUTH = (245, 240, 190)
 CELL = (150, 150, 150)
 CLOCK = (210, 20, 20)
+FLOP_GROUP = (30, 80, 220)
+GATE_GROUP = (200, 20, 170)
 SIZES = {"nlpt_tile": (132.0, 33.75), "fakeregfile_64x64": (8.36, 28.0)}
 CLOCK_NET = re.compile(r"clock_(trunk|spine|tap|tile|row|sram)")
+SPARE = re.compile(r"spare_([fg]?)(\d+)_")
 
 
 def read(def_path):
@@ -29,6 +33,7 @@ def read(def_path):
     die = None
     macros = []
     cells = []
+    spares = {}
     wires = []
     section = None
     net = None
@@ -55,6 +60,9 @@ def read(def_path):
                         macros.append((master, point))
                     elif not master.startswith(("FILLER", "TAPCELL", "DECAP")):
                         cells.append(point)
+                    spare = SPARE.match(name)
+                    if spare:
+                        spares.setdefault(spare.groups(), []).append(point)
             elif section == "NETS":
                 match = re.match(r"\s*- (\S+)", line)
                 if match:
@@ -66,7 +74,7 @@ def read(def_path):
                         wires.append(tuple(int(v) / units for v in (x0, y0, x1, y1)))
     if units is None or die is None or not macros:
         sys.exit(f"floorplan_picture: {def_path} has no units, die or macros")
-    return [v / units for v in die], macros, cells, wires
+    return [v / units for v in die], macros, cells, spares, wires
 
 
 def main():
@@ -74,9 +82,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--um-per-pixel", type=float, default=0.5)
+    parser.add_argument("--spares", action="store_true", help="mark the spare groups")
     args = parser.parse_args()
 
-    die, macros, cells, wires = read(args.def_file)
+    die, macros, cells, spares, wires = read(args.def_file)
     scale = args.um_per_pixel
     width = int(die[2] / scale) + 1
     height = int(die[3] / scale) + 1
@@ -107,9 +116,21 @@ def main():
         paint(x, y, x, y, CELL)
     for x0, y0, x1, y1 in wires:
         paint(min(x0, x1) - 0.4, min(y0, y1) - 0.4, max(x0, x1) + 0.4, max(y0, y1) + 0.4, CLOCK)
+    # each group at the centre of its cells, gate groups larger
+    kinds = {"f": 0, "g": 0, "": 0}
+    if args.spares:
+        if not spares:
+            sys.exit(f"floorplan_picture: {args.def_file} holds no spare cell")
+        for (kind, _), points in sorted(spares.items()):
+            x = sum(point[0] for point in points) / len(points)
+            y = sum(point[1] for point in points) / len(points)
+            size = 3.0 if kind == "g" else 2.0
+            paint(x - size, y - size, x + size, y + size, GATE_GROUP if kind == "g" else FLOP_GROUP)
+            kinds[kind] += 1
     write_png(args.out, pixels, width, height)
     print(f"floorplan_picture: {len(tiles)} tiles, {len(macros) - len(tiles)} register files, "
-          f"{len(cells)} cells, {len(wires)} clock wire segments in {args.out}")
+          f"{len(cells)} cells, {len(wires)} clock wire segments, {kinds['f']} flop groups, "
+          f"{kinds['g']} gate groups and {kinds['']} mixed groups in {args.out}")
 
 
 if __name__ == "__main__":

@@ -12,17 +12,24 @@ if {[info exists macro_lefs]} {
 }
 read_def $::env(DEF)
 
-set count 0
+# flop groups and the tile's mixed groups in the first colour, gate groups in
+# the second
+set flops 0
+set gates 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    gui::highlight_inst [$inst getName] 0
-    incr count
+  set name [$inst getName]
+  if {[string match spare_g* $name]} {
+    gui::highlight_inst $name 1
+    incr gates
+  } elseif {[string match spare_* $name]} {
+    gui::highlight_inst $name 0
+    incr flops
   }
 }
-if {!$count} {
+if {!$flops && !$gates} {
   error "$::env(DEF) holds no spare cell"
 }
-puts "spare picture: $count cells highlighted"
+puts "spare picture: $flops cells of flop or mixed groups and $gates of gate groups highlighted"
 
 # the supply mesh and the wires would hide the cells
 set options [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
