@@ -22,6 +22,26 @@ MEMBERS = {
     "flop": {("tie", "0"), ("flop", "0"), ("inv", "0")},
     "gate": {("tie", "0")} | {(kind, drive) for kind in GATES for drive in "01"},
 }
+# a flop group on a clock with few groups holds a second flop
+OPTIONAL = {"mixed": set(), "flop": {("flop", "1")}, "gate": set()}
+
+# the planned cells of the top's groups (specification, Spare cells); every
+# spare, the tile's mixed groups too, is LVT
+LVT = "_ASAP7_75t_L"
+PLANNED = {
+    ("flop", "flop"): "SDFHx1", ("flop", "inv"): "INVx1", ("flop", "tie"): "TIELOx1", ("gate", "tie"): "TIELOx1",
+    ("gate", "inv_0"): "INVx1", ("gate", "inv_1"): "INVx2", ("gate", "buf_0"): "BUFx2", ("gate", "buf_1"): "BUFx4",
+    ("gate", "nand_0"): "NAND2x1", ("gate", "nand_1"): "NAND2x2", ("gate", "nor_0"): "NOR2x1",
+    ("gate", "nor_1"): "NOR2x2", ("gate", "aoi_0"): "AOI21xp5", ("gate", "aoi_1"): "AOI21x1",
+    ("gate", "oai_0"): "OAI21xp5", ("gate", "oai_1"): "OAI21x1", ("gate", "xor_0"): "XOR2x1",
+    ("gate", "xor_1"): "XOR2x2", ("gate", "mux_0"): "AO22x1", ("gate", "mux_1"): "AO22x2",
+}
+
+
+def planned(group_kind, kind, drive):
+    """The planned cell of a member of the top's groups, or None."""
+    key = (group_kind, kind) if group_kind == "flop" or kind == "tie" else (group_kind, f"{kind}_{drive}")
+    return PLANNED[key] + LVT if key in PLANNED else None
 REGISTER = re.compile(r"(SDF|DFF|DFH|DHL|DLL|ASYNC)")
 PHYSICAL = re.compile(r"(FILLER|DECAP|TAPCELL)")
 REPEATER = re.compile(r"(BUF|HB|INV|CKINV)")
@@ -205,7 +225,7 @@ def groups_of(level, problems):
             problems.append(f"{name} reads as none of spare_NN_type_n, spare_fNN_type_n, spare_gNN_type_n")
             continue
         group, kind, drive = match.groups()
-        if (kind, drive) not in MEMBERS[kind_of(group)]:
+        if (kind, drive) not in MEMBERS[kind_of(group)] | OPTIONAL[kind_of(group)]:
             problems.append(f"{name} is not a member of a {kind_of(group)} group")
             continue
         groups.setdefault(group, {})[(kind, drive)] = name
@@ -230,8 +250,8 @@ def used(level, name, kind, group):
 
 def structure(level, groups, problems, taken):
     """Free spare flops as (name, clock) and free gates of the gate and mixed
-    groups as (name, group), after the group checks; the spares that a change
-    used go to taken."""
+    groups as (name, group, type), after the group checks; the spares that a
+    change used go to taken."""
     flops = []
     gates = []
     for group, members in sorted(groups.items()):
@@ -246,6 +266,11 @@ def structure(level, groups, problems, taken):
             if not master.startswith(FAMILIES[kind]):
                 problems.append(f"{name} is a {master}, not a {' or '.join(FAMILIES[kind])} cell")
                 continue
+            cell = planned(group_kind, kind, drive)
+            if cell and master != cell:
+                problems.append(f"{name} is a {master}, not the planned {cell}")
+            elif not master.endswith(LVT):
+                problems.append(f"{name} is a {master}, not LVT")
             if kind == "tie":
                 continue
             if used(level, name, kind, group):
@@ -271,7 +296,7 @@ def structure(level, groups, problems, taken):
                 elif direction == "OUTPUT" and net and len(level.nets[net]) > 1:
                     problems.append(f"{name} output {pin} drives net {net}")
             if group_kind != "flop":
-                gates.append((name, group))
+                gates.append((name, group, kind))
         if len(clocks) > 1:
             problems.append(f"group {group} has flops on {' and '.join(sorted(clocks))}")
     return flops, gates
@@ -301,7 +326,9 @@ def check(level, args, table):
     taken = []
     flops, gates = structure(level, groups, problems, taken)
     flops = [(name, clock, level.centre(name)) for name, clock in flops]
-    gates = [(name, group, level.centre(name)) for name, group in gates]
+    gates = [(name, group, kind, level.centre(name)) for name, group, kind in gates]
+    by_type = {kind: [(name, group, centre) for name, group, gate_kind, centre in gates if gate_kind == kind]
+               for kind in GATES}
     members = sum(len(cells) for cells in groups.values())
     ties = sum(kind == "tie" for cells in groups.values() for kind, _ in cells)
     print(f"{label}: {len(taken)} spare cells used, {members - ties - len(taken)} left besides the tie cells"
@@ -327,9 +354,11 @@ def check(level, args, table):
     total = sum(len(names) for names in registers.values())
     print(f"{label}: {total} registers, {len(groups)} groups, {len(flops)} free spare flops with a clock")
 
-    # cover on each clock, with the nearest gate group of each register
+    # cover on each clock, with the second flop and the gates of each type
+    # nearest to each register
     failures = 0
     cover = []
+    second = []
     elsewhere = 0
     for clock in clocks:
         names = registers.get(clock, [])
@@ -349,8 +378,9 @@ def check(level, args, table):
             if distance > args.max_distance:
                 far.append(f"{name} {distance:.1f} um from {flop or 'no flop'}")
             worst = max(worst, (distance, name, flop), key=lambda item: item[0])
-            gate = nearest(point, gates)
-            cover.append((gate[0], name, gate[1], gate[2]))
+            second.append((nearest(point, [entry for entry in own if entry[0] != flop])[0], name, clock))
+            gate = max((nearest(point, by_type[kind]) + (kind,) for kind in GATES), key=lambda item: item[0])
+            cover.append((gate[0], name, gate[1], gate[2], gate[3]))
             table.append(f"{level.design}\t{name}\t{clock}\t{flop or '-'}\t{distance:.2f}\t{other[1] or '-'}\t{other[2] or '-'}\t{other[0]:.2f}"
                          f"\t{gate[2] or '-'}\t{gate[0]:.2f}")
         line = (f"{label} clock {clock}: worst {worst[0]:.1f} um from {worst[1]} to {worst[2]}, "
@@ -362,20 +392,25 @@ def check(level, args, table):
             print(f"{label} clock {clock}: past {args.max_distance:g} um: {entry}")
         failures += over > 0
     print(f"{label}: {elsewhere} of {total} registers have their nearest spare flop on another clock")
+    for clock in clocks:
+        figures = [entry for entry in second if entry[2] == clock]
+        if figures:
+            distance, name, _ = max(figures)
+            print(f"{label} clock {clock}: second spare flop on the clock at most {distance:.1f} um away, from {name}")
 
-    # cover by gate groups
-    spread = len({group for _, group, _ in gates})
+    # cover by gate groups: every type within the bound
+    spread = len({group for _, group, _, _ in gates})
     far = sorted(entry for entry in cover if entry[0] > args.max_gate_distance)
     if not gates:
         print(f"FAIL {label} gates: no free gate of a gate or mixed group, for {total} registers")
         failures += 1
     elif cover:
-        distance, name, gate, group = max(cover)
-        line = (f"{label} gates: worst {distance:.1f} um from {name} to {gate} of group {group}, "
+        distance, name, gate, group, kind = max(cover)
+        line = (f"{label} gates: worst {distance:.1f} um from {name} to {gate} of group {group}, the nearest free {kind}, "
                 f"{len(far)} of {total} registers over {args.max_gate_distance:g} um, {spread} groups with free gates")
         print(f"FAIL {line}" if far else line)
-        for distance, name, gate, group in far:
-            print(f"{label} gates: past {args.max_gate_distance:g} um: {name} {distance:.1f} um from group {group}")
+        for distance, name, gate, group, kind in far:
+            print(f"{label} gates: past {args.max_gate_distance:g} um: {name} {distance:.1f} um from a free {kind} ({gate})")
         failures += len(far) > 0
     else:
         print(f"{label} gates: no registers, {spread} groups with free gates")

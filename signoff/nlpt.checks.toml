@@ -65,3 +65,11 @@ build = "python3 tests/faults/drop_gate_group.py build/nlpt/final.def"
 command = "make check-spares-nlpt"
 says = "FAIL spares nlpt gates"
 needs = ["build/nlpt/final.def", "build/nlpt_tile/abstract/nlpt_tile.lef"]
+
+# one spare flop swapped to RVT, as a repair would
+[[fault]]
+name = "spares_rvt_flop"
+build = "python3 tests/faults/rvt_spare_flop.py build/nlpt/final.def"
+command = "make check-spares-nlpt"
+says = "FAIL spares nlpt: spare_f00_flop_0 is a SDFHx1_ASAP7_75t_R, not the planned SDFHx1_ASAP7_75t_L"
+needs = ["build/nlpt/final.def", "build/nlpt_tile/abstract/nlpt_tile.lef"]

@@ -2,6 +2,7 @@ source flow/common/stage.tcl
 source flow/nlpt/settings.tcl
 source flow/nlpt/column.tcl
 source flow/nlpt/clock.tcl
+source flow/nlpt/spares.tcl
 
 read_top_corners
 read_db $build_dir/9_clock_tree.odb
@@ -39,6 +40,7 @@ set before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
 repair_design
 repair_timing -setup
+puts "spares set back to their cells: [keep_spare_cells $spare_flop $spare_inverter $spare_mix $spare_tie]"
 repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental

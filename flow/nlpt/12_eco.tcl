@@ -2,6 +2,7 @@ source flow/common/stage.tcl
 source flow/nlpt/settings.tcl
 source flow/nlpt/column.tcl
 source flow/nlpt/clock.tcl
+source flow/nlpt/spares.tcl
 
 read_top_corners
 read_db $build_dir/routed.odb
@@ -39,6 +40,7 @@ if {[llength $misses]} {
     repair_timing -setup
   }
   if {"hold" in $misses || "setup" in $misses} {
+    puts "spares set back to their cells: [keep_spare_cells $spare_flop $spare_inverter $spare_mix $spare_tie]"
     repair_hold $hold_margin
   }
   detailed_placement

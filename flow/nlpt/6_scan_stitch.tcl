@@ -10,7 +10,7 @@ read_constraints $func_sdc
 free_top_scan_enable $scan_enable
 
 set block [ord::get_db_block]
-lassign [insert_split_spares $spare_flop_radius $spare_gate_radius $spare_flop $spare_inverter $spare_mix $spare_tie] flop_groups gate_groups
+lassign [insert_split_spares $spare_flop_radius $spare_gate_radius $spare_flop $spare_flop_count $spare_inverter $spare_mix $spare_tie] flop_groups gate_groups
 puts "spares: $flop_groups flop groups, $gate_groups gate groups"
 
 proc centre {object} {

@@ -22,11 +22,12 @@ foreach driver $repeater_lines {
 }
 estimate_parasitics -placement
 repair_timing -setup
+puts "spares set back to their cells: [keep_spare_cells $spare_flop $spare_inverter $spare_mix $spare_tie]"
 detailed_placement
 
 # spare groups for registers moved past the bound, then every group held
 lassign [repair_split_cover $spare_flop_bound $spare_gate_bound $spare_flop_radius $spare_gate_radius \
-  $spare_flop $spare_inverter $spare_mix $spare_tie] flop_groups gate_groups
+  $spare_flop $spare_flop_count $spare_inverter $spare_mix $spare_tie] flop_groups gate_groups
 puts "spares: $flop_groups flop groups, $gate_groups gate groups added"
 detailed_placement
 hold_spares
@@ -41,6 +42,7 @@ report_stage placed
 # figures of the placed top: its own cells, without taps, and its timing
 set block [ord::get_db_block]
 set cells 0
+set spares 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -50,6 +52,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [$master getName]]} {
     incr cells
+    incr spares [string match spare_* [$inst getName]]
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -57,6 +60,8 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set figures [open $build_dir/reports/placed_figures.txt w]
 puts $figures [format "cells %d" $cells]
+puts $figures [format "spare_cells %d" $spares]
+puts $figures [format "spare_share_pct %.2f" [expr {100.0 * $spares / $cells}]]
 puts $figures [format "cell_area_um2 %.1f" $cell_area]
 puts $figures [format "macro_area_um2 %.1f" $macro_area]
 puts $figures [format "core_area_um2 %.1f" $core_area]

@@ -2,6 +2,7 @@ source flow/common/stage.tcl
 source flow/nlpt/settings.tcl
 source flow/nlpt/column.tcl
 source flow/nlpt/clock.tcl
+source flow/nlpt/spares.tcl
 
 read_top_corners
 read_db $build_dir/placed.odb
@@ -422,6 +423,7 @@ set before [llength [$block getInsts]]
 repair_design
 repair_timing -setup
 set after_setup [llength [$block getInsts]]
+puts "spares set back to their cells: [keep_spare_cells $spare_flop $spare_inverter $spare_mix $spare_tie]"
 repair_hold $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $after_setup}]
 detailed_placement

@@ -51,6 +51,8 @@ set spare_flop_bound 28
 set spare_gate_radius 56
 set spare_gate_bound 58
 set spare_flop SDFHx1_ASAP7_75t_L
+# pclk's few groups lie far apart, so each holds a second flop
+set spare_flop_count {clk 1 pclk 2}
 set spare_inverter INVx1_ASAP7_75t_L
 set spare_mix {
   inv  INVx1_ASAP7_75t_L    INVx2_ASAP7_75t_L

@@ -77,10 +77,11 @@ proc spare_rows {cells x y rows} {
   }
 }
 
-# A flop group: one scan flop on the clock port's net, its D on the tie and
-# its scan enable on the nearest register's, and an inverter for its output,
-# since the kit's scan flops have only QN. The chain comes from the stitch.
-proc flop_group {group clock x y flop inverter tie registers} {
+# A flop group: scan flops on the clock port's net, their D on the tie and
+# their scan enable on the nearest register's, and an inverter for an
+# output, since the kit's scan flops have only QN. The chain comes from the
+# stitch. The count of flops is the clock's in the dict flops.
+proc flop_group {group clock x y flop flops inverter tie registers} {
   set block [ord::get_db_block]
   set prefix spare_f$group
   lassign [spare_tie $prefix $tie] low low_net
@@ -97,20 +98,24 @@ proc flop_group {group clock x y flop inverter tie registers} {
   }
   if {$nearest eq ""} { error "no register on $clock for group $group" }
 
-  set inst [odb::dbInst_create $block [spare_master $flop] ${prefix}_flop_0]
-  [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
-  [$inst findITerm D] connect $low_net
-  # the planned scan enable tree holds its nets dont_touch
-  set enable_net [[$nearest findITerm SE] getNet]
-  set held [$enable_net isDoNotTouch]
-  $enable_net setDoNotTouch 0
-  [$inst findITerm SE] connect $enable_net
-  $enable_net setDoNotTouch $held
+  set cells {}
+  for {set index 0} {$index < [dict get $flops $clock]} {incr index} {
+    set inst [odb::dbInst_create $block [spare_master $flop] ${prefix}_flop_$index]
+    [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
+    [$inst findITerm D] connect $low_net
+    # the planned scan enable tree holds its nets dont_touch
+    set enable_net [[$nearest findITerm SE] getNet]
+    set held [$enable_net isDoNotTouch]
+    $enable_net setDoNotTouch 0
+    [$inst findITerm SE] connect $enable_net
+    $enable_net setDoNotTouch $held
+    lappend cells $inst
+  }
 
-  set inverse [spare_gate ${prefix}_inv_0 $inverter $low_net]
+  lappend cells [spare_gate ${prefix}_inv_0 $inverter $low_net] $low
   $low setDoNotTouch 1
   $low_net setDoNotTouch 1
-  spare_rows [list $inst $inverse $low] $x $y 1
+  spare_rows $cells $x $y 1
 }
 
 # a gate group: each gate of the mix in both strengths, on one tie
@@ -130,16 +135,16 @@ proc gate_group {group x y mix tie} {
 
 # Both kinds of group after global placement, at the sites of each cover.
 # Returns the counts of flop and gate groups.
-proc insert_split_spares {flop_radius gate_radius flop inverter mix tie} {
+proc insert_split_spares {flop_radius gate_radius flop flops inverter mix tie} {
   set registers [top_registers]
   set flop_sites [cover_sites spare_flop [lmap register $registers { lrange $register 1 3 }] $flop_radius]
   set gate_sites [cover_sites spare_gate [lmap register $registers { list any {*}[lrange $register 2 3] }] $gate_radius]
 
-  set flops 0
+  set flop_groups 0
   foreach site $flop_sites {
     lassign $site clock x y
-    flop_group [format %02d $flops] $clock $x $y $flop $inverter $tie $registers
-    incr flops
+    flop_group [format %02d $flop_groups] $clock $x $y $flop $flops $inverter $tie $registers
+    incr flop_groups
   }
   set gates 0
   foreach site $gate_sites {
@@ -147,7 +152,7 @@ proc insert_split_spares {flop_radius gate_radius flop inverter mix tie} {
     gate_group [format %02d $gates] $x $y $mix $tie
     incr gates
   }
-  list $flops $gates
+  list $flop_groups $gates
 }
 
 proc nearest_gap {x y places} {
@@ -162,10 +167,10 @@ proc nearest_gap {x y places} {
 # Registers that repair and legalisation moved past a bound get groups of
 # their own, by the same covers; new flops join the chain next to the
 # nearest chained flop on their clock. Returns the counts added.
-proc repair_split_cover {flop_bound gate_bound flop_radius gate_radius flop inverter mix tie} {
+proc repair_split_cover {flop_bound gate_bound flop_radius gate_radius flop flops inverter mix tie} {
   set block [ord::get_db_block]
   set registers [top_registers]
-  set flops {}
+  set spare_flops {}
   set gates {}
   set flop_groups 0
   set gate_groups 0
@@ -174,7 +179,7 @@ proc repair_split_cover {flop_bound gate_bound flop_radius gate_radius flop inve
     if {[regexp {^spare_f(\d+)_(\w+)_\d$} $name -> group kind]} {
       set flop_groups [expr {max($flop_groups, [scan $group %d] + 1)}]
       if {$kind eq "flop"} {
-        dict lappend flops [spare_clock_port [[$inst findITerm CLK] getNet]] [spare_centre $inst]
+        dict lappend spare_flops [spare_clock_port [[$inst findITerm CLK] getNet]] [spare_centre $inst]
       }
     } elseif {[regexp {^spare_g(\d+)_(\w+)_\d$} $name -> group kind]} {
       set gate_groups [expr {max($gate_groups, [scan $group %d] + 1)}]
@@ -188,7 +193,7 @@ proc repair_split_cover {flop_bound gate_bound flop_radius gate_radius flop inve
   set gate_points {}
   foreach register $registers {
     lassign $register inst clock x y
-    set own [expr {[dict exists $flops $clock] ? [dict get $flops $clock] : {}}]
+    set own [expr {[dict exists $spare_flops $clock] ? [dict get $spare_flops $clock] : {}}]
     if {[nearest_gap $x $y $own] > $flop_bound} {
       lappend flop_points [list $clock $x $y]
     }
@@ -205,8 +210,12 @@ proc repair_split_cover {flop_bound gate_bound flop_radius gate_radius flop inve
     foreach site [cover_sites spare_flop_added $flop_points $flop_radius] {
       lassign $site clock x y
       set group [format %02d [expr {$flop_groups + $added_flops}]]
-      flop_group $group $clock $x $y $flop $inverter $tie $registers
-      spare_chain [$block findInst spare_f${group}_flop_0] $clock $registers
+      flop_group $group $clock $x $y $flop $flops $inverter $tie $registers
+      foreach inst [$block getInsts] {
+        if {[string match spare_f${group}_flop_* [$inst getName]]} {
+          spare_chain $inst $clock $registers
+        }
+      }
       incr added_flops
     }
   }
@@ -219,4 +228,30 @@ proc repair_split_cover {flop_bound gate_bound flop_radius gate_radius flop inve
     }
   }
   list $added_flops $added_gates
+}
+
+# Repair may resize a spare or swap its flavour, and the flops are left free
+# for the tree builder, so every spare is set back to its planned cell after
+# each repair. Returns the count set back.
+proc keep_spare_cells {flop inverter mix tie} {
+  set planned [dict create flop $flop tie $tie]
+  foreach {type smaller larger} $mix {
+    dict set planned ${type}_0 $smaller
+    dict set planned ${type}_1 $larger
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_f\d+_(flop|inv|tie)_\d$} [$inst getName] -> kind]} {
+      set cell [expr {$kind eq "inv" ? $inverter : [dict get $planned $kind]}]
+    } elseif {[regexp {^spare_g\d+_(\w+)_(\d)$} [$inst getName] -> type size]} {
+      set cell [dict get $planned [expr {$type eq "tie" ? "tie" : "${type}_$size"}]]
+    } else {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      $inst swapMaster [spare_master $cell]
+      incr count
+    }
+  }
+  return $count
 }
