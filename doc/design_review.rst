@@ -376,3 +376,96 @@ figures, one interface bound, the base check and the bench.
      - low
      - Fan-out cones.
      - Wording.
+
+Spare groups by kind (release 1.5)
+----------------------------------
+
+The split of the top's spares into flop and gate groups (*thornback-nlpt
+specification*, Spare cells) was reviewed in one pass by a reviewer who had
+no part in it, against release 1.3's and release 1.4's layouts, release 1.4's
+change and the first layout made with the plan. The counts and the share
+were recomputed from release 1.3's register places, release 1.4's tightest
+path was timed from its placement with its gates moved, and the first
+layout's groups, chains and cells were read. The findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S12
+     - The spare flops were not LVT: repair resized the free flops, and the
+       first layout held 82 of its 85 as SDFHx1 RVT and one as SDFHx2
+       (release 1.3's top had 170 of 176 RVT), 24 ps slower from clock to
+       QN at SS. The spare check took any scan flop.
+     - high
+     - Every stage that repairs sets each spare back to its planned cell
+       before hold repair, and the check holds every member to its
+       planned LVT cell.
+     - ``make check-spares`` with the planted fault ``spares_rvt_flop``;
+       run 28 (88 of 88 spare flops SDFHx1 LVT).
+   * - S13
+     - The plan priced the 60 um detour at 75 ps by one INVx2. Each leg has
+       its own driver and the weaker ones take 5 to 10 ps a fF; release
+       1.4's tightest path, timed from its placement with its gates 60 um
+       away, lost 102 ps with x2 gates and 186 ps with x1 gates. 547 of
+       release 1.3's register inputs had less than 100 ps of slack.
+     - medium
+     - The specification gives the detour by driver and limits the reach
+       to paths with about 200 ps of slack; a change on a tighter path takes
+       x2 gates and is timed from its placement before routing.
+     - The timing of a later change's own paths.
+   * - S14
+     - The plan said a second flop lies at most 54 um away. On release
+       1.3's registers the second spare flop on the same clock lay up to
+       63.5 um away on ``clk`` and 98.4 um on ``pclk`` (84 of 85 ``pclk``
+       registers past 54 um), since the two ``pclk`` groups stood 73.6 um
+       apart.
+     - medium
+     - ``pclk`` flop groups hold a second flop. ``make check-spares``
+       reports each clock's second-flop distance, which the specification
+       no longer bounds.
+     - Run 28: the second flop lies at most 27.2 um away on ``pclk`` and
+       60.4 um on ``clk``.
+   * - S15
+     - On release 1.3's placement the south block had three gate groups and
+       release 1.4's change would take two (three NOR2s where one group
+       holds two), leaving the APB registers' nearest free gates about 66 um
+       away for a second change of that size.
+     - medium
+     - None in the layout: three more gate groups in the south block (51
+       cells) do not fit the 2% share. The specification states the case.
+     - The specification's text.
+   * - S16
+     - The share's margin is about 40 cells, and the repair of the cover
+       adds groups with no bound, so an overrun would show only after
+       routing.
+     - low
+     - The placed stage reports the spare share (``placed_figures.txt``).
+     - ``make check-spares`` on the final layout.
+   * - S17
+     - The plan's account of the covers was wrong (a 56 um cover from
+       mid-channel reaches x 26.5 to 138.5, not the column's width, and the
+       west strip gets a flop group every 18 um, not every 30 to 50 um);
+       its counts were right.
+     - low
+     - The specification gives the groups by region from the layout.
+     - Wording.
+   * - S18
+     - The gate check measured to the nearest free gate cell, so a group
+       whose NOR2, AOI21 and AO22 cells were used would still cover its
+       registers through its XOR2s.
+     - low
+     - The check takes the nearest free cell of every gate type.
+     - ``make check-spares`` (the planted fault ``spares_gate_group_removed``
+       leaves 25 registers past 60 um on run 28's layout).
+   * - S19
+     - The specification's Scan section and the integration notes' spare
+       counts were release 1.3's.
+     - low
+     - Both are taken from run 28.
+     - Wording.
