@@ -303,8 +303,8 @@ figure in the run record and the README.
 Long-tap freeze on the spare cells (release 1.4)
 ------------------------------------------------
 
-The ECO plan of release 1.4 (*thornback-nlpt specification*, Long-tap freeze
-on the spare cells) was reviewed in one pass by a reviewer who had no part in
+The ECO plan of release 1.4 (*thornback-nlpt specification* of release 1.4,
+Long-tap freeze on the spare cells) was reviewed in one pass by a reviewer who had no part in
 it, against release 1.3's routed netlist, the ECO's netlist and the
 interface. The next state of every changed register was compared with the
 patched RTL, exhaustively or by a solver, the bench was run on the ECO's
@@ -357,12 +357,18 @@ figures, one interface bound, the base check and the bench.
    * - E5
      - No bench run set freeze_long and applied both resets together.
      - low
-     - Open: a sequence of the freeze_long run with bit 1 set and the long
-       taps loaded, both resets at their minimum length and an access swept
-       across their ends was written and not yet run. Each freeze_long
-       sequence starts after both resets together, but checks nothing of
-       them.
-     - None yet (run 26 lists it).
+     - Closed in release 1.5. The freeze_long run's seventh sequence sets
+       bit 1 and loads the long taps by TAP write, applies both resets
+       together at their minimum length from a random point of random
+       traffic, and sweeps a CONTROL read, a CONTROL write or a TAP read
+       across their end at 57 offsets, one clk period apart; it checks
+       CONTROL, the long and short taps and the access against the model
+       and the interface. With resets of equal length the refresh sets the
+       compute-side copy before any accumulator can move, so no port shows
+       that copy's reset; a last round holds ``presetn`` 300 clk periods
+       past ``rst_n``, so that the compute side adapts on its reset values.
+     - Run 28: the bench passes, and the copy's reset taken out of the RTL
+       fails the last round only (four tap reads differ from the model).
    * - E6
      - The ECO stage reads release 1.3's database, whose content no digest
        held: a planted clock fault in ``final.odb`` would have passed until
