@@ -153,16 +153,16 @@ used and are left open.
 Both ends of a pair are registers inside the macros, clocked at T0+3 on the
 sending side and T0+4 on the receiving side. Timed on the macro's own models,
 two abutted instances on one ``clk`` of 952 ps with their pins joined by no
-wire have these slacks (release 1.4's models, run 26):
+wire have these slacks (release 1.5's models, run 28):
 
 ===========================  ==============  ==============
 direction                    setup, SS       hold, FF
 ===========================  ==============  ==============
-north to south               +398.4 ps       +183.8 ps
-south to north               +443.0 ps       +165.1 ps
+north to south               +407.4 ps       +193.7 ps
+south to north               +482.2 ps       +161.8 ps
 ===========================  ==============  ==============
 
-The two sides together take 523.6 ps of the cycle at most, against the 760 ps
+The two sides together take 514.6 ps of the cycle at most, against the 760 ps
 that the budgets of 380 ps allow.
 
 Ring closure at the ends of the stack
@@ -198,14 +198,14 @@ Clocks
 ``clk`` and ``pclk`` enter at the southwest corner. Inside the macro each
 runs on its own balanced tree, and the models give its latency as clock tree
 paths, from an ideal edge at the pin to the earliest and latest register
-(release 1.4, run 26; the ECO left the trees as release 1.3 built them):
+(release 1.5, run 28):
 
 =======  ================  ================  ====================
 corner   ``clk`` ps        ``pclk`` ps       ``clk`` min. period
 =======  ================  ================  ====================
-SS       501.0 to 568.1    514.2 to 532.2    952.0 ps
-TT       394.0 to 451.2    377.7 to 391.8    711.3 ps
-FF       327.3 to 383.4    296.7 to 309.0    529.4 ps
+SS       495.7 to 570.2    505.6 to 524.4    952.0 ps
+TT       392.4 to 454.1    374.4 to 385.4    702.2 ps
+FF       327.4 to 386.9    295.9 to 305.6    529.4 ps
 =======  ================  ================  ====================
 
 The minimum period at SS is not a functional figure. The session that
@@ -214,18 +214,18 @@ its paths to the tiles' ``scan_en`` pins then set that period.
 With ``scan_en`` static, as in function, the tiles' registers need 943.9 ps
 (the tile model's minimum period at SS).
 
-The port registers alone span 528.4 to 563.4 ps at SS (mean 545.4 ps) and
-344.3 to 366.0 ps at FF (mean 354.3 ps) for ``clk``, and 525.7 to 531.8 ps
-and 302.2 to 309.0 ps for ``pclk``, with the routed macro's parasitics.
+The port registers alone span 523.3 to 570.3 ps at SS (mean 546.0 ps) and
+341.4 to 366.0 ps at FF (mean 353.8 ps) for ``clk``, and 517.3 to 524.2 ps
+and 301.6 to 305.5 ps for ``pclk``, with the routed macro's parasitics.
 
 The chip's registers that meet the macro's ports must be clocked as if they
 lay inside it. The port budgets count from the macro's port registers, so
 the chip's tree must bring its own registers' edges to the ``clk`` pin's
-arrival plus the port registers' mean latency, 545.4 ps at SS and 354.3 ps
+arrival plus the port registers' mean latency, 546.0 ps at SS and 353.8 ps
 at FF, and any offset from that comes out of the budgets above. Between
 abutted instances, a difference in ``clk`` arrival at their pins moves the
 neighbour-power paths. It must stay below the smallest slack in the table of
-the previous section, 165.1 ps by the models with no chip wire, and should be
+the previous section, 161.8 ps by the models with no chip wire, and should be
 kept to a few tens of picoseconds so that the chip's own uncertainty fits.
 
 Supply and bumps
@@ -248,7 +248,7 @@ uniform grid across the stack.
 
 The static IR-drop limit is 2.5% of the supply, 0.5% inside the tile and
 2.0% in the macro down to the tiles' pins. Sign-off's IR check on the
-layout of release 1.3 (run 25) gives 1.56% on VDD and 1.75% on VSS, with
+layout of release 1.5 (run 28) gives 1.55% on VDD and 1.75% on VSS, with
 1.8 mW for each register file.
 
 Resets
@@ -273,17 +273,17 @@ have only an inverted output, so a pattern leaves inverted after an odd count
 of flops. ``scan_en`` must be 0 in function.
 
 The models keep the arcs that the functional session gives ``scan_en``, a
-setup arc to ``clk`` of up to 0.82 ns and a hold arc of up to 0.43 ns at
-SS, and release 1.3 leaves them so. A Liberty model holds one set of arcs
+setup arc to ``clk`` of up to 0.85 ns and a hold arc of up to 0.46 ns at
+SS, and release 1.5 leaves them so. A Liberty model holds one set of arcs
 for all modes, ``scan_en`` switches only between shift and capture while the
 tester holds both clocks, and in neither mode's constraints does it switch
 under a running clock: function holds it at 0 and shift at 1. Its arcs are
 therefore right as delays and wrong only as a one-cycle requirement, and they
 set the model's minimum period of ``clk`` at SS (952.0 ps), where the
-tiles' functional paths need 943.9 ps. The layout times the same paths over four
-``clk`` cycles. The chip must hold ``scan_en`` at 0 by case analysis in its
-functional constraints, as the macro's own do, so that neither the arcs nor
-that period bind ``clk``. In its scan constraints it times ``scan_en``
+tiles' functional paths need 943.9 ps. The layout times the same paths over
+four ``clk`` cycles. The chip must hold ``scan_en`` at 0 by case analysis in
+its functional constraints, as the macro's own do, so that neither the arcs
+nor that period bind ``clk``. In its scan constraints it times ``scan_en``
 against the 5 ns shift clock, which the arcs meet, or gives it the four
 cycles that the layout assumes.
 
@@ -291,54 +291,31 @@ Spare cells
 -----------
 
 Both levels hold groups of spare cells for later changes on the metal and
-via layers (*thornback-nlpt specification*, Spare cells): 8 groups in each
-tile and 88 in the top, 4,104 cells in the macro. They are instances named
-``spare_NN_TYPE_S`` in both netlists, with their inputs tied low and their
-outputs open. Their flops are on ``clk`` or ``pclk`` and in the scan chains,
-so a pattern passes through them, and capture loads 0 into them. A tool that
-counts unloaded cells or flops without fan-out will find them; they are
-there by design. Release 1.4 uses 13 of the top's spares (below).
+via layers (*thornback-nlpt specification*, Spare cells). Each tile holds 8
+mixed groups of 19 cells (``spare_NN_TYPE_S``, two scan flops and the common
+gates), and the top holds groups by kind: 85 flop groups
+(``spare_fNN_flop_0``, a second ``spare_fNN_flop_1`` in the three ``pclk``
+groups, with ``spare_fNN_inv_0`` and the tie ``spare_fNN_tie_0``) and 31 gate
+groups (``spare_gNN_TYPE_S``, eight gates in two strengths and a tie), 785
+cells, 3,217 in the macro. Every register of the top lies within 30 um of a
+spare flop on its own clock and within 60 um of a free gate of each type.
+The spares are LVT, their inputs are tied low and their outputs are open.
+Their flops are on ``clk`` or ``pclk`` and in the scan chains, so a pattern
+passes through them, and capture loads 0 into them. A tool that counts
+unloaded cells or flops without fan-out will find them; they are there by
+design.
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 adds CONTROL bit 1, freeze_long (*thornback-nlpt interface*,
-APB), as a change on release 1.3's metal and via layers alone, made with 13
-of the top's spare cells (*thornback-nlpt specification*, Long-tap freeze on
-the spare cells). Every cell, fill included, stands where release 1.3 placed
-it, and the tile, the pins, the abstract, the clock tree and the M8 and M9
-mesh are unchanged. Against release 1.3's merged GDS, the layers that differ
-are these, all inside the south block (x 47.7 to 130.9 um, y 14.7 to 33.6 um),
-and they are the masks to be made again:
-
-=======  =====  ==============================
-layer    GDS    shapes that differ (XOR)
-=======  =====  ==============================
-M2       20/0   875
-M3       30/0   823
-M4       40/0   391
-M5       50/0   178
-M6       60/0   39
-M7       70/0   3
-V1       21/0   121
-V2       25/0   350
-V3       35/0   188
-V4       45/0   79
-V5       55/0   23
-V6       65/0   2
-=======  =====  ==============================
-
-M1, V0, every base layer, V7, M8, V8 and M9, and the pin and label shapes of
-every layer are the same (``make check-masks``, run 26). The two spare flops
-that now hold freeze_long, ``spare_86_flop_0`` (``pclk``) and
-``spare_82_flop_0`` (``clk``), keep their places in the scan chains, and
-their output nets are named ``u_apb_regs.freeze_long_n`` and
-``u_config_sync.freeze_long_n``. The integration constraints of both modes
-end with release 1.4's crossing: CONTROL bit 1 to its compute-side copy is
-bounded by one ``clk`` period on the wire and has no hold requirement, as the
-rest of CONTROL; the constraint finds both flops as the drivers of those
-nets. The other 1,571 spare cells are free, and every register still lies
-within 30 um of a free spare flop on its own clock.
+Release 1.5 is a new layout of the top, so every mask of the macro is made
+again. Its tile is release 1.3's, unchanged to the byte. CONTROL bit 1,
+freeze_long (*thornback-nlpt interface*, APB), which release 1.4 made on
+release 1.3's spare cells, is now in the RTL: its registers are
+``u_apb_regs.freeze_long`` (``pclk``) and ``u_config_sync.freeze_long``
+(``clk``), and the integration constraints of both modes hold it with the
+rest of CONTROL. The outline, the pins and their layers, the pin tables and
+the supply mesh are those of releases 1.3 and 1.4.
 
 Register files
 --------------

@@ -379,3 +379,13 @@ sign-off deck's markers in rules that stock blocks do not break.
      - 0
      - 0
      - 108,531
+   * - 28
+     - nlpt
+     - 782bb4a
+     - signoff, freeze_long in the RTL, spares by kind (1.92%)
+     - +48.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 108,531

@@ -18,99 +18,119 @@ are in `doc/`. The tools and which one runs each step are in
 
 ## Sign-off state
 
-Release 1.4 adds CONTROL bit 1, freeze_long, which holds the long taps g0 to
-g3 while the short taps adapt (*thornback-nlpt specification*, Tap update),
-as a metal-only ECO on release 1.3's spare cells (below). The design is
-**signed off and released as 1.4**, with one listed miss of its own (below).
-One `make signoff SIGNOFF_ARGS=--release` from a clean checkout of commit
-1dca118 (run 27) rebuilt release 1.3's tile and top equal to their release
-by sha256, made the ECO on them, and gave SIGNOFF PASS at `nlpt_tile` and at
-`nlpt_eco` (release 1.4's top) under the release bars; the hand-off views
-were built from the ECO's top, and `make abutment` passed on the identical
-layout of the working build (run 26). Every own check passed but one: the
-top's spare cells take 3.99% of its placed cells against 2% (`make
-check-spares`, listed in `signoff/pending`); the ECO could not change that,
-since it keeps release 1.3's base layers.
-Figures below come from run 27 unless the row names another run.
+Release 1.5 lays out the top again with freeze_long (CONTROL bit 1, which
+holds the long taps g0 to g3 while the short taps adapt, *thornback-nlpt
+specification*, Tap update) in its RTL, and with its spare cells split into
+flop groups and gate groups, so that they fit the 2% share that release 1.3
+missed. The tile is release 1.3's, rebuilt equal to it by sha256. On the
+working build (run 28) sign-off passed at `nlpt_tile` and at `nlpt`, every
+own check passed and `make abutment` passed; `signoff/pending` is empty.
+Release 1.5 is made by one `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of this tree (run 29), whose record follows. Figures below
+come from run 28 unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | compute clock at SS, tile | 952 ps | setup +8.5 ps, TNS 0 (sign-off) | 25 |
-| compute clock at SS, top | 952 ps | setup +44.7 ps, TNS 0 (sign-off) | 27 |
-| hold at FF, tile / top | met | +12.7 ps / +10.6 ps (sign-off) | 25 / 27 |
-| flat timing across both levels | met | setup +8.1 ps at SS, hold +10.6 ps at FF | own check, 27 |
-| throughput | 16 symbols per cycle | 16 (bench workload) | 27 |
-| tap-update loop | at most 36 cycles | 29 | 27 |
-| port-register clock latency at SS | 450 to 590 ps | 528.4 to 563.4 ps (clk), 525.7 to 531.8 ps (pclk) | own check, 27 |
-| port-register skew at SS | at most 100 ps | 35.0 ps (clk), 6.1 ps (pclk) | own check, 27 |
-| distance from the port mean (design target) | 30 ps | 18.0 ps at SS, 11.6 ps at FF | own check, 27 |
+| compute clock at SS, top | 952 ps, at least +30 ps | setup +48.4 ps, TNS 0 (sign-off) | 28 |
+| hold at FF, tile / top | met | +12.7 ps / +9.4 ps (sign-off) | 25 / 28 |
+| flat timing across both levels | met at SS and FF | setup +8.1 ps at SS, hold +9.0 ps at FF | own check, 28 |
+| throughput | 16 symbols per cycle | 16 (bench workload) | 28 |
+| tap-update loop | at most 36 cycles | 29 | 28 |
+| port-register clock latency at SS | 450 to 590 ps | 523.3 to 570.3 ps (clk), 517.3 to 524.2 ps (pclk) | own check, 28 |
+| port-register skew at SS | at most 100 ps | 47.0 ps (clk), 6.9 ps (pclk) | own check, 28 |
+| distance from the port mean (design target) | 30 ps | 24.3 ps at SS, 12.5 ps at FF | own check, 28 |
 | tile utilization | 58% | 58% at floorplan; placed 61.8% with the spares, 61.3% without | own check, 25 |
-| channels between tiles | at most 10 um | 5.13 um | 25 |
-| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2, unchanged | 27 |
-| layers | tile M1 to M5, top M1 to M7, M8/M9 power | as stated; the ECO changed M2 to M7 and V1 to V6 | own checks, sign-off routing, 27 |
+| channels between tiles | at most 10 um | 5.13 um | 28 |
+| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2, unchanged | 28 |
+| layers | tile M1 to M5, top M1 to M7, M8/M9 power | as stated | own checks, sign-off routing, 28 |
 | static IR drop, tile | 0.5% | 0.21% | 25 |
-| static IR drop, top | 2.0% | 1.56% VDD, 1.75% VSS (12.3 mV) | 27 |
-| SLVT share | at most 28% | 0% of 354,666 cells | own check, 27 |
-| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 27 |
-| timing models of the macro | 5 ps or 3% | worst arc 3.3%, 3.7%, 4.6% of the bar at SS, TT, FF | own check, 27 |
-| DRC, tile / top | no rule beyond a stock block's | pass / pass | 25 / 27 |
-| LVS, tile / top | clean | clean / clean | 25 / 27 |
-| neighbour powers across two abutted instances | 380 ps each way | 523.6 ps of 760 ps used; hold +165.1 ps at FF; M9 straps joined | 26 |
-| spare flop within 30 um of every register, on its clock | tile / top | 26.4 um / 27.9 um, with the free spares | own check, 27 |
-| spare cells, share of placed cells | at most 2% | tile 0.78%; **top 3.99% (missed)** | own check, 27 |
+| static IR drop, top | 2.0% | 1.55% VDD, 1.75% VSS (12.2 mV) | 28 |
+| SLVT share | at most 28% | 0% of 353,742 cells | own check, 28 |
+| macro power at TT on the workload | at most 290 mW | 279.3 mW | 28 |
+| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 28 |
+| timing models of the macro | 5 ps or 3% | worst arc 3.4%, 3.8%, 3.4% of the bar at SS, TT, FF | own check, 28 |
+| DRC, tile / top | no rule beyond a stock block's | pass / pass | 25 / 28 |
+| LVS, tile / top | clean | clean / clean | 25 / 28 |
+| neighbour powers across two abutted instances | 380 ps each way | 514.6 ps of 760 ps used; hold +161.8 ps at FF; M9 straps joined | 28 |
+| spare flop within 30 um of every register, on its clock | tile / top | 26.4 um / 27.7 um | own check, 28 |
+| free gate of every type within 60 um of every register | top | 57.0 um | own check, 28 |
+| spare cells, share of placed cells | at most 2% | tile 0.78%; top 1.92% (785 of 40,934) | own check, 28 |
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is made on release 1.3's routed top, which make rebuilds from
-release 1.3's RTL and flow scripts (unchanged in this tree) into
-`build/nlpt` and holds to its sha256 digests (`eco/release_1_3.sha256`). The
-RTL, model and bench changes are patches in `eco/`, which make applies to a
-copy (`make eco-sources`). The plan (`flow/nlpt/eco_plan.py`) finds the cut
-points in release 1.3's netlist by query and picks the nearest spare groups;
-the ECO stage (`flow/nlpt/16_eco.tcl`) rewires 13 spares, moves 64 pins and
-routes the 32 changed nets alone, with every other net held and checked
-unchanged; the final stage streams the GDS and extracts it into
-`build/nlpt_eco`, and release 1.3's view scripts write the abstract and the
-models from it. The tile is not touched. `signoff/nlpt_eco.toml` signs it
-off with release 1.3's limits and checks, a `[frozen]` table of the base
-layers, ports, pins, pin order, outline, clock tree and the M8 and M9 mesh,
-and goals of no cell added, removed, moved or resized. The plan had a review
-of its own (*thornback-nlpt design review*, E1 to E7), and the run record is
-run 26.
+What changed and what it gained:
 
-| target of release 1.4 | limit | release 1.4 (run 27) |
+* **Sources.** Release 1.4's patches are folded into `rtl/`, `model/`,
+  `tb/` and `designs/nlpt.json`, which are byte for byte the patched copy
+  that commit 1dca118 builds, and the ECO's stages, plan, mask script and
+  configuration are gone: `signoff/nlpt.toml` signs off the top built from
+  them. The equivalence checker proved the synthesized top equal to that RTL
+  (`make nlpt-equivalence`, run 28). CONTROL's freeze_long bit is held with
+  the rest of CONTROL in the constraints, the hand-off templates and the
+  crossings.
+* **Spares by kind.** The specification derives the plan from what release
+  1.4's change took (Spare cells): 85 flop groups of one SDFHx1, an INVx1 for
+  a true output and a tie on each clock's 30 um cover (two flops in the
+  three `pclk` groups), and 31 gate groups of eight common gates in two
+  strengths and a tie on a 60 um cover of every register, all LVT, placed
+  after global placement, held, and set back to their planned cells after
+  each repair. They take 1.92% of the top, against release 1.3's 3.99%. A
+  review of the plan against releases 1.3 and 1.4 is in the design review
+  (S12 to S19); its high finding, repair turning the free spare flops RVT,
+  was fixed before this layout. `make check-spares` measures the flop and
+  gate distances, the second flop and the share, and holds every spare to
+  its planned cell.
+* **The bench** has one more sequence in its freeze_long run, for design
+  review E5: freeze_long set and the long taps loaded, both resets together
+  at their minimum length from a random point, and an access swept across
+  their end at 57 offsets. Its last round, with `presetn` held past `rst_n`,
+  is the one that sees a planted fault in the compute-side copy's reset
+  (run 28). The top bench is out of the lock for this release; the tile's
+  stays locked.
+
+| target of release 1.5 | limit | release 1.5 (run 28) |
 |---|---|---|
-| cells added, removed, moved, resized | none | none |
-| nets routed again | at most the plan's 34 and 2 | 34 (32 nets, 2 renamed) |
-| layers changed | M1 to M7 and their vias only | M2 to M7, V1 to V6 |
-| top placed cells | at most 42,172 | 41,834 |
-| macro power at TT on the workload | at most 290 mW | 279.9 mW |
+| top spare cells | at most 2% of placed cells | 1.92% |
+| register to a spare flop on its clock, top | at most 30 um | 27.7 um |
+| register to a gate group, top | at most 60 um | 57.0 um (every type) |
+| top setup at SS | at least +30 ps | +48.4 ps |
+| top placed cells | at most 42,172 | 40,910 |
 | tile final DEF, netlist and GDS | release 1.3's | equal by sha256 |
-| outline, LEF pins, pin tables | release 1.3's | unchanged |
+| outline, LEF pins, pin tables | release 1.4's | unchanged |
 
-Against release 1.3 (run 25 against run 27):
+Against release 1.4 (run 27 against run 28):
 
-| figure | release 1.3 | release 1.4 |
+| figure | release 1.4 | release 1.5 |
 |---|---|---|
-| spare cells used / free | 0 / 1,584 | 13 / 1,571 |
-| top placed cells | 41,834 | 41,834 |
-| top wire length | 640,782 um | 641,035 um |
-| top setup at SS / hold at FF | +44.7 / +10.6 ps | +44.7 / +10.6 ps |
-| flat setup at SS / hold at FF | +8.1 / +8.5 ps | +8.1 / +10.6 ps |
-| freeze to the long taps, setup at SS | +245.6 ps | +210.9 ps |
-| macro power at TT | 279.9 mW | 279.9 mW |
-| IR drop, top | 1.75% | 1.75% |
-| macro models, worst arc of the bar at SS / TT / FF | 3.3% / 14.0% / 4.6% | 3.3% / 3.7% / 4.6% |
-| bench runs (of sign-off's twelve) | 12 | 12, six freeze_long sequences in one and rst_n with presetn in another |
+| top spare cells / share | 1,672 / 3.99% | 785 / 1.92% |
+| spare groups at the top | 88 of 19 cells | 85 flop, 31 gate |
+| top placed cells | 41,834 | 40,910 |
+| top hold and rebuffer cells | 6,103 | 6,097 |
+| top wire length | 641,035 um | 645,143 um |
+| top setup at SS / hold at FF | +44.7 / +10.6 ps | +48.4 / +9.4 ps |
+| flat setup at SS / hold at FF | +8.1 / +10.6 ps | +8.1 / +9.0 ps |
+| macro power at TT | 279.9 mW | 279.3 mW |
+| IR drop, top VDD / VSS | 1.56% / 1.75% | 1.55% / 1.75% |
+| macro models, worst arc of the bar at SS / TT / FF | 3.3% / 3.7% / 4.6% | 3.4% / 3.8% / 3.4% |
+| masks | M2 to M7, V1 to V6 changed | every mask new |
+| bench runs (of sign-off's twelve) | 12, six freeze_long sequences | 12, seven freeze_long sequences |
 
-To rebuild release 1.3 from this tree, `make nlpt_tile-final nlpt_tile-views
-nlpt-final nlpt-views nlpt-pin_map` builds its tile and top; `signoff run
-signoff/nlpt.toml` signs the top off, `make checks` runs the own checks on it
-(`NLPT_BUILD` defaults to `build/nlpt`), and `make handoff
-HANDOFF_TOP=build/nlpt HANDOFF_EXTRA_SDC=` builds its hand-off views. Releases
-1.3 (commit 7bc80e9, run 25), 1.2 (commit 3f5065e, run 23), 1.1 (commit
-2d8a335, run 20) and 1.0 (commit 20a28fe, run 17) also stay buildable from
-their own commits.
+## Earlier releases
+
+Each release stays buildable from its own commit with `make signoff
+SIGNOFF_ARGS=--release` in a clean checkout. Release 1.4 is commit 1dca118
+(run 27): there make rebuilds release 1.3's tile and top, holds them to
+release 1.3's sha256 (`eco/release_1_3.sha256`), applies the patches in
+`eco/` to a copy of the sources and makes the metal-only ECO into
+`build/nlpt_eco`, signed off by `signoff/nlpt_eco.toml`. Release 1.3 is
+commit 7bc80e9 (run 25), 1.2 is commit 3f5065e (run 23), 1.1 is commit
+2d8a335 (run 20) and 1.0 is commit 20a28fe (run 17).
+
+Release 1.4 added freeze_long as a metal-only ECO on release 1.3's spare
+cells: 13 spares rewired, 64 pins moved and 32 nets routed, with every other
+net held, and no cell added, removed, moved or resized (run 26). It kept
+release 1.3's base layers, so the top's spare share stayed at 3.99%.
 
 ## Release 1.3
 
@@ -240,79 +260,61 @@ Size: the plan put the macro at about 450,000 placed cells, from 27,000 a
 tile and 17,000 of the top's own. The first tile synthesis showed that the
 plan counted about 60% more logic per tap product than a 12 x 11 multiplier
 with its pre-add needs (run 01), so N was set to 9, the largest accepted
-half-length. At N = 9 the macro has 354,666 placed cells: 19,552 in each
+half-length. At N = 9 the macro has 353,742 placed cells: 19,552 in each
 tile (16,330 at synthesis, 152 spares, the rest clock, scan, repair and hold
-buffers) and 41,834 in the top (22,241 at synthesis and 1,672 spares). That
+buffers) and 40,910 in the top (22,254 at synthesis and 785 spares). That
 measured size replaces the planned 450,000.
 
-Open items are in `signoff/pending`: the top's spare share. Weaknesses that
-no check fails on are listed in the run records and the integration notes:
-the bench has no sequence that sets freeze_long and applies both resets
-together with an access across their end (design review E5, written and not
-run); the draw of mutants held none in release 1.4's new lines, which were
-tested with faults planted by hand (run 26); two mutants that the bench
-cannot see, the register file's write clock
-inverted (run 13) and `reset` inverted in the accumulators' clock-gate
-enable, which changes only the first edge of a compute reset taken while
-frozen (run 22); the tile's setup slack of +8.5 ps, limited by 28 ps of
-clock skew between two clock-gate branches (run 24); the register files'
-typical-only model under the IR drop, power and the paths through them; the
-bump rows across the shared edge of two instances, which carry the same net
-57.45 um apart; the macro model's minimum period at SS (952.0 ps), which
-comes from `scan_en`'s single-cycle arcs, kept with what the chip must do
-about them (integration notes, Scan); and the top's design repair buffers, chained by repair on long
-nets, where planned repeater lines were tried and dropped (run 19).
+`signoff/pending` is empty. Weaknesses that no check fails on are listed in
+the run records and the integration notes: the compute-side copy of
+freeze_long has a reset that no port shows when both resets are of equal
+length, so the bench sees it only with `presetn` held past `rst_n` (run 28);
+the south block's gate groups hold release 1.4's change but not a second one
+of its size within 60 um (design review S15); two mutants that the bench
+cannot see, the register file's write clock inverted (run 13) and `reset`
+inverted in the accumulators' clock-gate enable, which changes only the
+first edge of a compute reset taken while frozen (run 22); the tile's setup
+slack of +8.5 ps, limited by 28 ps of clock skew between two clock-gate
+branches (run 24); the register files' typical-only model under the IR drop,
+power and the paths through them; the bump rows across the shared edge of
+two instances, which carry the same net 57.45 um apart; the macro model's
+minimum period at SS (952.0 ps), which comes from `scan_en`'s single-cycle
+arcs, kept with what the chip must do about them (integration notes, Scan);
+the top's design repair buffers, chained by repair on long nets, where
+planned repeater lines were tried and dropped (run 19); and the top's GDS
+stream, which writes date records, so that two builds of the GDS match only
+up to those bytes.
 
 ## Hand-off
 
-`make handoff` builds the views for the chip into `build/handoff/` from
-release 1.4's top (`build/nlpt_eco`): the merged GDS, the LEF abstract, Liberty at SS, TT and FF, the netlists of both
-levels, SPEF, the integration constraints of both modes (the templates in
-`handoff/` with the reference registers found on the routed macro) and the
-pin tables (committed in `handoff/` and held to the rebuilt ones by the
-sign-off's rebuilt check). The integration constraints end with the ECO's
-crossing constraint. `make abutment` checks two abutted instances: DRC across the
-shared edge, straps and pins, and the neighbour-power paths on the macro's
-own models. `doc/integration.rst` is the hand-off note.
+`make handoff` builds the views for the chip into `build/handoff/` from the
+top in `build/nlpt`: the merged GDS, the LEF abstract, Liberty at SS, TT and
+FF, the netlists of both levels, SPEF, the integration constraints of both
+modes (the templates in `handoff/` with the reference registers found on the
+routed macro) and the pin tables (committed in `handoff/` and held to the
+rebuilt ones by the sign-off's rebuilt check). `make abutment` checks two
+abutted instances: DRC across the shared edge, straps and pins, and the
+neighbour-power paths on the macro's own models. `doc/integration.rst` is
+the hand-off note.
 
 ## Release
 
-Release 1.4 is commit 1dca118. From a clean checkout of that commit,
-`make signoff SIGNOFF_ARGS=--release` (run 27, 100 minutes) gave:
-
-* the rebuilt tile and release 1.3 top equal to run 25's by sha256, and the
-  ECO made on them;
-* `signoff run signoff/nlpt_tile.toml --release`: SIGNOFF PASS, 29 checks;
-* `make handoff`: every view built from the ECO's top, and both integration
-  constraints timing it as the flow's constraints do;
-* `signoff run signoff/nlpt_eco.toml --release`: SIGNOFF PASS, 33 checks, with no
-  cell added, removed, moved or resized and 34 nets routed again;
-* `make checks check-masks NLPT_BUILD=build/nlpt_eco`: every own check passed
-  except `check-spares-nlpt` (the top's share, 3.99% against 2%); the masks
-  that differ from release 1.3 are M2 to M7 and V1 to V6.
-
-`make abutment` passed on the working build, whose final DEF and netlist of
-both levels equal the release run's by sha256. The commits after 1dca118
-change only run records, documents and the text of the open item. CI (`bash .ci/run`) on a
-clean clone of this tree after run 27's record passed its nine steps in 680
-seconds.
-
-Release 1.3 is commit 7bc80e9 (run 25, SIGNOFF PASS at `nlpt_tile` and
-`nlpt` under the release bars, every own check passing but the top's spare
-share).
+Release 1.5 is made from this tree by `make signoff SIGNOFF_ARGS=--release`
+in a clean checkout (run 29). Release 1.4 is commit 1dca118 (run 27) and
+release 1.3 commit 7bc80e9 (run 25); see Earlier releases.
 
 ## Building
 
 `make` builds the tile through detailed placement, and `make nlpt` the top.
 `make nlpt_tile-final nlpt_tile-views` carries the tile through clock tree,
-routing, ECO, fill and GDS, and writes its LEF and Liberty views; `make
-nlpt-final nlpt-views` does the same for release 1.3's top, and `make
-nlpt_eco` makes release 1.4's ECO on it into `build/nlpt_eco`. `make spare-pictures` draws
-both levels with their spare groups marked. `make signoff` rebuilds every
-level from a clean checkout to GDS, ECO included, runs the sign-off command
-on the tile and then on the ECO's top (`signoff/nlpt_eco.toml`), and runs
-the project's own checks on it (`make checks check-masks
-NLPT_BUILD=build/nlpt_eco`); `make
+routing, ECO, fill and GDS, and writes its LEF and Liberty views, and `make
+nlpt_tile-release` holds its final DEF, netlist and GDS to release 1.3's
+sha256 (`flow/nlpt_tile/release_1_3.sha256`); `make nlpt-final nlpt-views`
+does the same for the top, and `make nlpt-equivalence` proves its
+synthesized netlist against the RTL. `make spare-pictures` draws both
+levels with their spare groups marked. `make signoff` rebuilds every level
+from a clean checkout to GDS, runs the sign-off command on the tile and then
+on the top, and runs the project's own checks (`make checks`); `make
 signoff SIGNOFF_ARGS=--record` also records the runs' figures in
 `runs/signoff.csv`, and `make signoff SIGNOFF_ARGS=--release` applies the
 release bars. Every stage is redone only when the content of its inputs
@@ -320,7 +322,6 @@ changes. Build results go to `build/`.
 
 The test command, which CI runs, is `bash .ci/run` (it calls `make ci`): the
 bench, coverage and mutants of both levels through the sign-off command,
-the patched bench of release 1.4 on the ECO's configuration,
 the tile through detailed placement with two equivalence proofs of its
 stitched netlist against the RTL, the top through detailed placement, early
 sign-off of both levels, and the floorplan check.
@@ -334,12 +335,11 @@ the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the design, one module per file (release 1.3) |
-| `eco/` | release 1.4's patches of the RTL, the model and the bench, and release 1.3's digests |
+| `rtl/` | the design, one module per file |
 | `model/` | the reference models of the top and the tile, their shared arithmetic, and the register file's two-port model |
 | `tb/` | the self-checking testbenches of the top and the tile |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | the layout stages of each level, in OpenROAD's Tcl |
+| `flow/` | the layout stages of each level, in OpenROAD's Tcl, and the tile's release digests |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks and small generators |
 | `handoff/` | the templates of the integration constraints, the committed pin tables and their generators |
