@@ -389,3 +389,23 @@ sign-off deck's markers in rules that stock blocks do not break.
      - 0
      - 0
      - 108,531
+   * - 29
+     - nlpt_tile
+     - d7e1da1
+     - make signoff --release, clean checkout, PASS (release 1.5)
+     - +8.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 4,455
+   * - 29
+     - nlpt
+     - d7e1da1
+     - make signoff --release, clean checkout, PASS (release 1.5)
+     - +48.4
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 108,531

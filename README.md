@@ -22,40 +22,41 @@ Release 1.5 lays out the top again with freeze_long (CONTROL bit 1, which
 holds the long taps g0 to g3 while the short taps adapt, *thornback-nlpt
 specification*, Tap update) in its RTL, and with its spare cells split into
 flop groups and gate groups, so that they fit the 2% share that release 1.3
-missed. The tile is release 1.3's, rebuilt equal to it by sha256. On the
-working build (run 28) sign-off passed at `nlpt_tile` and at `nlpt`, every
-own check passed and `make abutment` passed; `signoff/pending` is empty.
-Release 1.5 is made by one `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of this tree (run 29), whose record follows. Figures below
-come from run 28 unless the row names another run.
+missed. The tile is release 1.3's, rebuilt equal to it by sha256. The design
+is **signed off and released as 1.5**: one `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of commit d7e1da1 (run 29)
+gave SIGNOFF PASS at `nlpt_tile` and `nlpt` under the release bars, every
+own check passed, `signoff/pending` is empty and the target exited 0;
+`make abutment` passed on the identical layout of the working build
+(run 28). Figures below come from run 29 unless the row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | compute clock at SS, tile | 952 ps | setup +8.5 ps, TNS 0 (sign-off) | 25 |
-| compute clock at SS, top | 952 ps, at least +30 ps | setup +48.4 ps, TNS 0 (sign-off) | 28 |
-| hold at FF, tile / top | met | +12.7 ps / +9.4 ps (sign-off) | 25 / 28 |
-| flat timing across both levels | met at SS and FF | setup +8.1 ps at SS, hold +9.0 ps at FF | own check, 28 |
-| throughput | 16 symbols per cycle | 16 (bench workload) | 28 |
-| tap-update loop | at most 36 cycles | 29 | 28 |
-| port-register clock latency at SS | 450 to 590 ps | 523.3 to 570.3 ps (clk), 517.3 to 524.2 ps (pclk) | own check, 28 |
-| port-register skew at SS | at most 100 ps | 47.0 ps (clk), 6.9 ps (pclk) | own check, 28 |
-| distance from the port mean (design target) | 30 ps | 24.3 ps at SS, 12.5 ps at FF | own check, 28 |
+| compute clock at SS, top | 952 ps, at least +30 ps | setup +48.4 ps, TNS 0 (sign-off) | 29 |
+| hold at FF, tile / top | met | +12.7 ps / +9.4 ps (sign-off) | 25 / 29 |
+| flat timing across both levels | met at SS and FF | setup +8.1 ps at SS, hold +9.0 ps at FF | own check, 29 |
+| throughput | 16 symbols per cycle | 16 (bench workload) | 29 |
+| tap-update loop | at most 36 cycles | 29 | 29 |
+| port-register clock latency at SS | 450 to 590 ps | 523.3 to 570.3 ps (clk), 517.3 to 524.2 ps (pclk) | own check, 29 |
+| port-register skew at SS | at most 100 ps | 47.0 ps (clk), 6.9 ps (pclk) | own check, 29 |
+| distance from the port mean (design target) | 30 ps | 24.3 ps at SS, 12.5 ps at FF | own check, 29 |
 | tile utilization | 58% | 58% at floorplan; placed 61.8% with the spares, 61.3% without | own check, 25 |
-| channels between tiles | at most 10 um | 5.13 um | 28 |
-| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2, unchanged | 28 |
-| layers | tile M1 to M5, top M1 to M7, M8/M9 power | as stated | own checks, sign-off routing, 28 |
+| channels between tiles | at most 10 um | 5.13 um | 29 |
+| outline | about 1:4 | 165.1 x 657.5 um (1:4.0), 108,531 um2, unchanged | 29 |
+| layers | tile M1 to M5, top M1 to M7, M8/M9 power | as stated | own checks, sign-off routing, 29 |
 | static IR drop, tile | 0.5% | 0.21% | 25 |
-| static IR drop, top | 2.0% | 1.55% VDD, 1.75% VSS (12.2 mV) | 28 |
-| SLVT share | at most 28% | 0% of 353,742 cells | own check, 28 |
-| macro power at TT on the workload | at most 290 mW | 279.3 mW | 28 |
-| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 28 |
-| timing models of the macro | 5 ps or 3% | worst arc 3.4%, 3.8%, 3.4% of the bar at SS, TT, FF | own check, 28 |
-| DRC, tile / top | no rule beyond a stock block's | pass / pass | 25 / 28 |
-| LVS, tile / top | clean | clean / clean | 25 / 28 |
+| static IR drop, top | 2.0% | 1.55% VDD, 1.75% VSS (12.2 mV) | 29 |
+| SLVT share | at most 28% | 0% of 353,742 cells | own check, 29 |
+| macro power at TT on the workload | at most 290 mW | 279.3 mW | 29 |
+| timing models of the tile | 5 ps or 3% | within the bar at SS, TT and FF | own check, 29 |
+| timing models of the macro | 5 ps or 3% | worst arc 3.4%, 3.8%, 3.4% of the bar at SS, TT, FF | own check, 29 |
+| DRC, tile / top | no rule beyond a stock block's | pass / pass | 25 / 29 |
+| LVS, tile / top | clean | clean / clean | 25 / 29 |
 | neighbour powers across two abutted instances | 380 ps each way | 514.6 ps of 760 ps used; hold +161.8 ps at FF; M9 straps joined | 28 |
-| spare flop within 30 um of every register, on its clock | tile / top | 26.4 um / 27.7 um | own check, 28 |
-| free gate of every type within 60 um of every register | top | 57.0 um | own check, 28 |
-| spare cells, share of placed cells | at most 2% | tile 0.78%; top 1.92% (785 of 40,934) | own check, 28 |
+| spare flop within 30 um of every register, on its clock | tile / top | 26.4 um / 27.7 um | own check, 29 |
+| free gate of every type within 60 um of every register | top | 57.0 um | own check, 29 |
+| spare cells, share of placed cells | at most 2% | tile 0.78%; top 1.92% (785 of 40,934) | own check, 29 |
 
 ## Release 1.5
 
@@ -89,7 +90,7 @@ What changed and what it gained:
   (run 28). The top bench is out of the lock for this release; the tile's
   stays locked.
 
-| target of release 1.5 | limit | release 1.5 (run 28) |
+| target of release 1.5 | limit | release 1.5 (run 29) |
 |---|---|---|
 | top spare cells | at most 2% of placed cells | 1.92% |
 | register to a spare flop on its clock, top | at most 30 um | 27.7 um |
@@ -99,7 +100,7 @@ What changed and what it gained:
 | tile final DEF, netlist and GDS | release 1.3's | equal by sha256 |
 | outline, LEF pins, pin tables | release 1.4's | unchanged |
 
-Against release 1.4 (run 27 against run 28):
+Against release 1.4 (run 27 against run 29):
 
 | figure | release 1.4 | release 1.5 |
 |---|---|---|
@@ -281,9 +282,10 @@ two instances, which carry the same net 57.45 um apart; the macro model's
 minimum period at SS (952.0 ps), which comes from `scan_en`'s single-cycle
 arcs, kept with what the chip must do about them (integration notes, Scan);
 the top's design repair buffers, chained by repair on long nets, where
-planned repeater lines were tried and dropped (run 19); and the top's GDS
-stream, which writes date records, so that two builds of the GDS match only
-up to those bytes.
+planned repeater lines were tried and dropped (run 19); the reference
+register of `pclk`'s port budgets in function mode, which is a spare flop
+(`spare_f82_flop_1`, run 29); and the top's GDS stream, which writes date
+records, so that two builds of the GDS match only up to those bytes.
 
 ## Hand-off
 
@@ -299,9 +301,25 @@ the hand-off note.
 
 ## Release
 
-Release 1.5 is made from this tree by `make signoff SIGNOFF_ARGS=--release`
-in a clean checkout (run 29). Release 1.4 is commit 1dca118 (run 27) and
-release 1.3 commit 7bc80e9 (run 25); see Earlier releases.
+Release 1.5 is commit d7e1da1. From a clean checkout of that commit,
+`make signoff SIGNOFF_ARGS=--release` (run 29, 95 minutes) gave:
+
+* the rebuilt tile equal to release 1.3's by sha256 (`make
+  nlpt_tile-release`);
+* `signoff run signoff/nlpt_tile.toml --release`: SIGNOFF PASS, 29 checks;
+* `make handoff`: every view built from the top, and both integration
+  constraints timing it as the flow's constraints do;
+* `signoff run signoff/nlpt.toml --release`: SIGNOFF PASS, 32 checks, its
+  figures within the record's bounds;
+* `make checks`: every own check passed, the spare share at 1.92%.
+
+The top's final DEF and netlist equal run 28's working build by sha256, so
+`make abutment`, which passed there, holds for the release. The commits
+after d7e1da1 change only run records and documents. CI (`bash .ci/run`) on
+a clean clone of this tree passed its eight steps in about 14 minutes.
+
+Release 1.4 is commit 1dca118 (run 27) and release 1.3 commit 7bc80e9 (run
+25); see Earlier releases.
 
 ## Building
 
