@@ -65,7 +65,8 @@ run that must show the fix.
      - high
      - The top forms the long-window term once per group in spare cycles
        38 and 39; the tile keeps its products in carry-save form and adds
-       and rounds in a stage of its own. The loop becomes 29 of 36 cycles.
+       and rounds in a stage of its own. The loop becomes 29 cycles for
+       the short taps and 31 for the long taps, of 36.
      - Placed slow-corner timing of the tile within 5% of the period; the
        ``tap_loop_cycles`` figure of the workload run.
    * - R6

@@ -113,9 +113,9 @@ before the next one. Every budget has a minimum of 0 ps for hold.
 ``clk`` and ``pclk`` are asynchronous. The only paths between them are the
 configuration handshake's request and acknowledge toggles, which enter
 two-flop synchronizers, and the words that are held while a request is open
-(CONTROL, the tap index and the hold register). Each of these is bounded to
-952 ps of wire and has no hold requirement. Both constraint files give the
-same exceptions.
+(CONTROL, the tap index, the tap value, the TAP write flag and the hold
+register). Each of these is bounded to 952 ps of wire and has no hold
+requirement. Both constraint files give the same exceptions.
 
 Pins
 ----

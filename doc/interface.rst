@@ -12,38 +12,38 @@ Top ports
 
 N is ``SHORT_HALF_LENGTH`` (9), S the number of scan chains (9).
 
-=====================  =====  =========  ====================================
-port                   dir    clock      function
-=====================  =====  =========  ====================================
-``clk``                in                compute clock, 952 ps
-``rst_n``              in     async      compute-domain reset, active low
-``pclk``               in                APB clock, 5 ns
-``presetn``            in     async      APB-domain reset, active low
-``sym_in_data[511:0]`` in     clk        lane l in bits 32l+31 to 32l as
-                                         {XI, XQ, YI, YQ}, lane 0 earliest
-``sym_in_valid``       in     clk        the group on ``sym_in_data`` is valid
-``sym_out_data[511:0]`` out   clk        rotated symbols, same layout, zero
-                                         when ``sym_out_valid`` is low
-``sym_out_valid``      out    clk        valid of the group that leaves
-``north_pwr_out[10N-1:0]`` out clk       field i: P of lane i
-``south_pwr_out[10N-1:0]`` out clk       field i: P of lane 16-N+i
-``north_pwr_in[10N-1:0]`` in  clk        field i: P of the symbol N-i
-                                         positions before lane 0
-``south_pwr_in[10N-1:0]`` in  clk        field i: P of the symbol i+1
-                                         positions after lane 15
-``apb_psel``           in     pclk       APB select
-``apb_penable``        in     pclk       APB enable (access phase)
-``apb_pwrite``         in     pclk       1 for a write
-``apb_paddr[11:0]``    in     pclk       byte address, bits 1:0 ignored
-``apb_pwdata[31:0]``   in     pclk       write data
-``apb_prdata[31:0]``   out    pclk       read data, zero unless
-                                         ``apb_pready`` is high on a read
-``apb_pready``         out    pclk       transfer ends at the next edge
-``apb_pslverr``        out    pclk       error, valid with ``apb_pready``
-``scan_en``            in                1 in scan shift, 0 in function
-``scan_in[S-1:0]``     in                chain inputs; chain S-1 is ``pclk``
-``scan_out[S-1:0]``    out               chain outputs
-=====================  =====  =========  ====================================
+==========================  =====  =====  ========================================
+port                        dir    clock  function
+==========================  =====  =====  ========================================
+``clk``                     in            compute clock, 952 ps
+``rst_n``                   in     async  compute-domain reset, active low
+``pclk``                    in            APB clock, 5 ns
+``presetn``                 in     async  APB-domain reset, active low
+``sym_in_data[511:0]``      in     clk    lane l in bits 32l+31 to 32l as
+                                          {XI, XQ, YI, YQ}, lane 0 earliest
+``sym_in_valid``            in     clk    the group on ``sym_in_data`` is valid
+``sym_out_data[511:0]``     out    clk    rotated symbols, same layout, zero
+                                          when ``sym_out_valid`` is low
+``sym_out_valid``           out    clk    valid of the group that leaves
+``north_pwr_out[10N-1:0]``  out    clk    field i: P of lane i
+``south_pwr_out[10N-1:0]``  out    clk    field i: P of lane 16-N+i
+``north_pwr_in[10N-1:0]``   in     clk    field i: P of the symbol N-i
+                                          positions before lane 0
+``south_pwr_in[10N-1:0]``   in     clk    field i: P of the symbol i+1
+                                          positions after lane 15
+``apb_psel``                in     pclk   APB select
+``apb_penable``             in     pclk   APB enable (access phase)
+``apb_pwrite``              in     pclk   1 for a write
+``apb_paddr[11:0]``         in     pclk   byte address, bits 1:0 ignored
+``apb_pwdata[31:0]``        in     pclk   write data
+``apb_prdata[31:0]``        out    pclk   read data, zero unless
+                                          ``apb_pready`` is high on a read
+``apb_pready``              out    pclk   transfer ends at the next edge
+``apb_pslverr``             out    pclk   error, valid with ``apb_pready``
+``scan_en``                 in            1 in scan shift, 0 in function
+``scan_in[S-1:0]``          in            chain inputs; chain S-1 is ``pclk``
+``scan_out[S-1:0]``         out           chain outputs
+==========================  =====  =====  ========================================
 
 Each field of a power port is 10 bits, field i in bits 10i+9 to 10i. Field i
 of a power output holds, after edge T0+3 of a group, the exact power of that
@@ -66,30 +66,30 @@ Tile ports
 ``g_lane[l].u_tile`` serves lane l. Times are edges of the group that the tile holds
 at T0 = s+36.
 
-======================  =====  ===========================================
-port                    dir    function
-======================  =====  ===========================================
-``clk``                 in     compute clock
-``tile_reset``          in     synchronous reset, active high, from the last
-                               level of the top's reset tree
-``scan_en``             in     scan shift enable
-``scan_in``             in     chain input
-``scan_out``            out    chain output
-``sym_in[31:0]``        in     the lane's symbol, SRAM read data, taken at T0
-``valid_in``            in     its valid, taken at T0
-``pwr_out[9:0]``        out    P of the lane after T0+2, zero when invalid
-``pwr_north[10N-1:0]``  in     field i: P of lane l-N+i, taken at T0+5
-``pwr_south[10N-1:0]``  in     field i: P of lane l+1+i, taken at T0+5
-``taps[12N+11:0]``      in     h0 to hN, field k in bits 12k+11 to 12k,
-                               taken into the tile tap register every edge
-``long_term[29:0]``     in     L of the group, taken at T0+6
-``ring_sums[63:0]``     in     R0 to R3, field j in bits 16j+15 to 16j,
-                               taken at T0+13
-``chain_in[20N+99:0]``  in     chain from the tile to the north, zero at tile 0
-``chain_out[20N+99:0]`` out    the tile's chain register
-``sym_out[31:0]``       out    rotated symbol after T0+12, zero when invalid
-``valid_out``           out    its valid
-======================  =====  ===========================================
+========================  =====  ===========================================
+port                      dir    function
+========================  =====  ===========================================
+``clk``                   in     compute clock
+``tile_reset``            in     synchronous reset, active high, from the last
+                                 level of the top's reset tree
+``scan_en``               in     scan shift enable
+``scan_in``               in     chain input
+``scan_out``              out    chain output
+``sym_in[31:0]``          in     the lane's symbol, SRAM read data, taken at T0
+``valid_in``              in     its valid, taken at T0
+``pwr_out[9:0]``          out    P of the lane after T0+2, zero when invalid
+``pwr_north[10N-1:0]``    in     field i: P of lane l-N+i, taken at T0+5
+``pwr_south[10N-1:0]``    in     field i: P of lane l+1+i, taken at T0+5
+``taps[12N+11:0]``        in     h0 to hN, field k in bits 12k+11 to 12k,
+                                 taken into the tile tap register every edge
+``long_term[29:0]``       in     L of the group, taken at T0+6
+``ring_sums[63:0]``       in     R0 to R3, field j in bits 16j+15 to 16j,
+                                 taken at T0+13
+``chain_in[20N+99:0]``    in     chain from the tile to the north, zero at tile 0
+``chain_out[20N+99:0]``   out    the tile's chain register
+``sym_out[31:0]``         out    rotated symbol after T0+12, zero when invalid
+``valid_out``             out    its valid
+========================  =====  ===========================================
 
 The top feeds ``pwr_north`` and ``pwr_south`` from its alignment registers
 (T0+4) for lanes inside the instance and from its neighbor input port
@@ -141,8 +141,10 @@ address        access  contents
 0x000          RW      CONTROL: bit 0 freeze, bit 1 freeze_long, bits 7:4
                        step, bits 12:8 leak; other bits read 0. Reset
                        0x0000_0080
-0x004          RO      STATUS: bit 0 compute domain in reset as seen on
-                       pclk; bits 11:8 N; other bits 0
+0x004          RO      STATUS: bit 0 the compute reset as seen on pclk
+                       at the edge that takes the read (``rst_n`` low at
+                       pclk edge t-2 for a read taken at edge t); bits
+                       11:8 N; other bits 0
 0x100 + 4k     RW      TAP k, k = 0 to N+4: ``acc_k`` sign-extended to 32
                        bits (h0 to hN, then g0 to g3). A write loads
                        ``acc_k`` with ``apb_pwdata[23:0]``, two's

@@ -37,7 +37,7 @@ own check passed, `signoff/pending` is empty and the target exited 0;
 | hold at FF, tile / top | met | +12.7 ps / +9.4 ps (sign-off) | 25 / 29 |
 | flat timing across both levels | met at SS and FF | setup +8.1 ps at SS, hold +9.0 ps at FF | own check, 29 |
 | throughput | 16 symbols per cycle | 16 (bench workload) | 29 |
-| tap-update loop | at most 36 cycles | 29 | 29 |
+| tap-update loop | at most 36 cycles | 29 for the short taps (bench workload), 31 for the long taps (specification, Pipeline) | 29 |
 | port-register clock latency at SS | 450 to 590 ps | 523.3 to 570.3 ps (clk), 517.3 to 524.2 ps (pclk) | own check, 29 |
 | port-register skew at SS | at most 100 ps | 47.0 ps (clk), 6.9 ps (pclk) | own check, 29 |
 | distance from the port mean (design target) | 30 ps | 24.3 ps at SS, 12.5 ps at FF | own check, 29 |
