@@ -316,7 +316,7 @@ Release 1.5 is commit d7e1da1. From a clean checkout of that commit,
 The top's final DEF and netlist equal run 28's working build by sha256, so
 `make abutment`, which passed there, holds for the release. The commits
 after d7e1da1 change only run records and documents. CI (`bash .ci/run`) on
-a clean clone of this tree (commit e2e4d94) passed its eight steps in 768
+a clean clone of this tree (commit 8957a75) passed its eight steps in 819
 seconds.
 
 Release 1.4 is commit 1dca118 (run 27) and release 1.3 commit 7bc80e9 (run
